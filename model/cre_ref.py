@@ -1,0 +1,893 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import zlib
+
+# LOG AND FLIT LAYOUTS, MOST SIGNIFICANT FIELD FIRST
+
+REQ_RECORD = [
+    ("kind", 2), ("seq", 32), ("requester", 3), ("slot", 9), ("line", 42),
+    ("opcode", 7), ("mem_attr", 4), ("tgt_id", 7), ("size", 3), ("order", 2),
+    ("snp_attr", 1), ("likely_shared", 1), ("excl", 1), ("exp_comp_ack", 1),
+    ("ns", 1), ("mpam", 11), ("pre_state", 3), ("post_state", 3), ("crc", 32),
+    ("has_data", 1), ("zero", 90),
+]
+
+SNP_RECORD = [
+    ("kind", 2), ("seq", 32), ("requester", 3), ("slot", 9), ("line", 42),
+    ("snp_opcode", 5), ("with_data", 1), ("resp", 3), ("post_state", 3),
+    ("post_sharers", 8), ("zero", 148),
+]
+
+DATA_RECORD = [("kind", 2), ("seq", 32), ("requester", 3), ("slot", 9), ("zero", 210)]
+
+CTRL_RECORD = [("kind", 2), ("code", 4), ("zero", 250)]
+
+REQ_FLIT = [
+    ("mpam", 11), ("trace_tag", 1), ("tag_op", 2), ("exp_comp_ack", 1), ("excl", 1),
+    ("lpid", 8), ("do_dwt", 1), ("snp_attr", 1), ("mem_attr", 4), ("pcrd_type", 4),
+    ("order", 2), ("allow_retry", 1), ("likely_shared", 1), ("ns", 1), ("addr", 48),
+    ("size", 3), ("opcode", 7), ("return_txn_id", 12), ("stash_nid_valid", 1),
+    ("return_nid", 7), ("txn_id", 12), ("src_id", 7), ("tgt_id", 7), ("qos", 4),
+]
+
+# Expectation words read by the testbench, 512 bits each
+EXP_REQ = [
+    ("kind", 8), ("seq", 32), ("requester", 8), ("line", 48), ("prev_req", 16),
+    ("prev_snp", 16), ("latency", 16), ("mode", 8), ("gap", 8), ("comp_resp", 8),
+    ("dat_resp", 8), ("flags", 16), ("pcrd_type", 8), ("data_word", 16),
+    ("segment", 8), ("flit", 152), ("zero", 136),
+]
+
+EXP_SNP = [
+    ("kind", 8), ("seq", 32), ("requester", 8), ("line", 48), ("provoke", 16),
+    ("delay", 16), ("snp_opcode", 8), ("with_data", 8), ("resp", 8), ("src_id", 8),
+    ("flags", 8), ("home", 8), ("segment", 8), ("zero", 328),
+]
+
+EXP_PACE = [("kind", 8), ("word", 16), ("wait_sent", 16), ("wait_done", 16), ("delay", 16), ("zero", 440)]
+
+EXP_SEG = [
+    ("kind", 8), ("segment", 8), ("log_start", 16), ("log_end", 16), ("node_base", 8),
+    ("snp_wait", 16), ("status_mask", 16), ("status_value", 16), ("req_count", 32),
+    ("retire_count", 32), ("crc_count", 16), ("err_seq", 32), ("flags", 16),
+    ("first_req", 16), ("req_total", 16), ("first_snp", 16), ("snp_total", 16), ("zero", 216),
+]
+
+EXP_KIND_REQ = 1
+EXP_KIND_SNP = 2
+EXP_KIND_PACE = 3
+EXP_KIND_SEG = 4
+EXP_KIND_END = 0xFF
+
+NONE = 0xFFFF
+
+# Request flags
+F_RETRY = 1 << 0
+F_GRANT_FIRST = 1 << 1
+F_CORRUPT = 1 << 2
+F_HAS_DATA = 1 << 3
+F_WRITE = 1 << 4
+F_READ_DATA = 1 << 5
+F_COMP_ACK = 1 << 6
+F_DATALESS = 1 << 7
+F_COPYBACK = 1 << 8
+F_PASS_DIRTY = 1 << 9
+
+# Snoop flags
+S_UNLOGGED = 1 << 0
+S_IDLE = 1 << 1
+S_TRIGGERED = 1 << 2
+
+# Segment flags
+G_CHECK_COUNTS = 1 << 0
+G_CHECK_ERR_SEQ = 1 << 1
+G_INCOMPLETE = 1 << 2
+
+# STATUS bits
+ST_ARMED = 1 << 0
+ST_BUSY = 1 << 1
+ST_DRAINING = 1 << 2
+ST_DONE = 1 << 3
+ST_DIVERGENCE = 1 << 4
+ST_CRC_ERROR = 1 << 5
+ST_SEQ_ERROR = 1 << 6
+ST_CAPACITY_ERROR = 1 << 7
+ERROR_BITS = ST_DIVERGENCE | ST_CRC_ERROR | ST_SEQ_ERROR | ST_CAPACITY_ERROR
+
+# CODES
+REC_CTRL, REC_REQ, REC_SNP, REC_DATA = 0, 1, 2, 3
+CTRL_NOP, CTRL_END = 0, 1
+
+I, SC, SD, UC, UD = 0, 1, 2, 3, 4
+STATE_NAMES = {I: "I", SC: "SC", SD: "SD", UC: "UC", UD: "UD"}
+
+READSHARED, READCLEAN, READONCE, READNOSNP = 0x01, 0x02, 0x03, 0x04
+READUNIQUE, EVICT = 0x07, 0x0D
+WRITENOSNPFULL, WRITEUNIQUEFULL, WRITEBACKFULL = 0x1D, 0x19, 0x1B
+
+SNPSHARED, SNPUNIQUE = 0x01, 0x07
+
+RESP_I, RESP_SC, RESP_UC, RESP_SD = 0, 1, 2, 3
+RESP_I_PD, RESP_SC_PD, RESP_UD_PD, RESP_SD_PD = 4, 5, 6, 7
+
+MEM_ATTR_WB = 0b1101
+LINE_BYTES = 64
+
+
+def pack(layout, **values):
+    word = 0
+    for name, width in layout:
+        value = values.get(name, 0)
+        if value < 0 or value >= (1 << width):
+            raise ValueError(f"{name}={value} does not fit {width} bits")
+        word = (word << width) | value
+    return word
+
+
+def unpack(layout, word):
+    fields = {}
+    shift = sum(width for _, width in layout)
+    for name, width in layout:
+        shift -= width
+        fields[name] = (word >> shift) & ((1 << width) - 1)
+    return fields
+
+
+# LINE DATA
+# The bench computes the same words, so reads carry data whose CRC the log can hold.
+
+def mix32(seed, index, salt):
+    x = (seed * 0x9E3779B1 + index * 0x85EBCA77 + salt * 0xC2B2AE3D) & 0xFFFFFFFF
+    x ^= x >> 15
+    x = (x * 0x2C1B3C6D) & 0xFFFFFFFF
+    x ^= x >> 12
+    x = (x * 0x297A2D39) & 0xFFFFFFFF
+    x ^= x >> 15
+    return x
+
+
+def line_seed(line):
+    return ((line & 0xFFFFFFFF) ^ ((line >> 32) * 0x01000193)) & 0xFFFFFFFF
+
+
+def line_data(line, salt):
+    seed = line_seed(line)
+    return b"".join(mix32(seed, index, salt).to_bytes(4, "little") for index in range(16))
+
+
+def memory_data(line):
+    return line_data(line, 0)
+
+
+def dirty_data(line, seq):
+    return line_data(line, (seq << 1) | 1)
+
+
+def beats(data):
+    low = int.from_bytes(data[:32], "little")
+    high = int.from_bytes(data[32:], "little")
+    return low, high
+
+
+def crc32(data):
+    return zlib.crc32(data) & 0xFFFFFFFF
+
+
+def aggregate(holders):
+    states = set(holders.values())
+    for state in (UD, UC, SD, SC):
+        if state in states:
+            return state
+    return I
+
+
+def sharers(holders):
+    bits = 0
+    for requester, state in holders.items():
+        if state != I:
+            bits |= 1 << requester
+    return bits
+
+
+# CAPTURE
+# A small home node that decides snoops and responses the way the logged system did,
+# and writes the log that a capture tool would have produced.
+
+class Capture:
+
+    def __init__(self, name, node_base=0x10, snp_wait=1024):
+        self.name = name
+        self.node_base = node_base
+        self.snp_wait = snp_wait
+        self.words = []
+        self.scripts = {}
+        self.snoop_scripts = {}
+        self.pace = {}
+        self.extra_snoops = []
+        self.segments = []
+        self.seq = 0
+        self.slots = {}
+        self.holders = {}
+        self.mem = {}
+        self.dirty = {}
+        self.segment = 0
+        self.segment_start = 0
+        self.segment_options = {}
+
+    def slot_of(self, line):
+        if line not in self.slots:
+            self.slots[line] = len(self.slots)
+            if len(self.slots) > 512:
+                raise ValueError("more than 512 lines in one log")
+        return self.slots[line]
+
+    def memory(self, line):
+        return self.mem.get(line, memory_data(line))
+
+    def next_seq(self):
+        value = self.seq
+        self.seq += 1
+        return value
+
+    def nop(self, count=1):
+        for _ in range(count):
+            self.words.append(pack(CTRL_RECORD, kind=REC_CTRL, code=CTRL_NOP))
+
+    def end(self):
+        self.words.append(pack(CTRL_RECORD, kind=REC_CTRL, code=CTRL_END))
+
+    def skip_seq(self, count=1):
+        self.seq += count
+
+    def gate(self, wait_sent=0, wait_done=0, delay=0):
+        self.pace[len(self.words)] = (wait_sent, wait_done, delay)
+
+    def home_of(self, line):
+        return 0x04 + (line & 3)
+
+    # Snoops the home sends before it completes a request
+    def snoop(self, victim, line, opcode, delay):
+        holders = self.holders.setdefault(line, {})
+        state = holders.get(victim, I)
+        with_data = 0
+        if opcode == SNPSHARED:
+            if state in (UD, SD):
+                resp, with_data, new = RESP_SC_PD, 1, SC
+            elif state == UC:
+                resp, new = RESP_SC, SC
+            else:
+                resp, new = RESP_SC if state == SC else RESP_I, state
+        else:
+            if state in (UD, SD):
+                resp, with_data, new = RESP_I_PD, 1, I
+            else:
+                resp, new = RESP_I, I
+        if with_data:
+            self.mem[line] = self.dirty.pop(line)
+        if new == I:
+            holders.pop(victim, None)
+        else:
+            holders[victim] = new
+        return dict(requester=victim, line=line, snp_opcode=opcode, with_data=with_data,
+                    resp=resp, post_state=aggregate(holders), post_sharers=sharers(holders),
+                    delay=delay)
+
+    def request(self, requester, line, opcode, latency=40, mode=0, gap=0, pass_dirty=False,
+                retry=False, grant_first=False, pcrd_type=0, corrupt=False, snoop_delay=0,
+                mpam=None, likely_shared=0, data=None):
+        slot = self.slot_of(line)
+        holders = self.holders.setdefault(line, {})
+        pre = aggregate(holders)
+        own = holders.get(requester, I)
+        snoops = []
+        comp_resp = RESP_I
+        dat_resp = 0
+        read_data = None
+        has_data = 0
+
+        if opcode in (READSHARED, READCLEAN):
+            assert own == I
+            for victim in sorted(holders):
+                if victim != requester and holders[victim] in (UC, UD, SD):
+                    snoops.append(self.snoop(victim, line, SNPSHARED, snoop_delay))
+            alone = not any(state != I for victim, state in holders.items() if victim != requester)
+            if pass_dirty and alone and opcode == READSHARED:
+                comp_resp, own = RESP_UD_PD, UD
+            elif alone:
+                comp_resp, own = RESP_UC, UC
+            else:
+                comp_resp, own = RESP_SC, SC
+        elif opcode == READUNIQUE:
+            assert own == I
+            for victim in sorted(holders):
+                if victim != requester and holders[victim] != I:
+                    snoops.append(self.snoop(victim, line, SNPUNIQUE, snoop_delay))
+            comp_resp, own = (RESP_UD_PD, UD) if pass_dirty else (RESP_UC, UC)
+        elif opcode in (READONCE, READNOSNP):
+            assert all(state in (I, SC, UC) for state in holders.values())
+            comp_resp = RESP_I
+        elif opcode == WRITEUNIQUEFULL:
+            for victim in sorted(holders):
+                if victim != requester and holders[victim] != I:
+                    snoops.append(self.snoop(victim, line, SNPUNIQUE, snoop_delay))
+            own = I
+            has_data = 1
+        elif opcode == WRITENOSNPFULL:
+            assert not any(state != I for state in holders.values())
+            has_data = 1
+        elif opcode == WRITEBACKFULL:
+            assert own in (UD, SD)
+            data = self.dirty.pop(line)
+            dat_resp = RESP_UD_PD if own == UD else RESP_SD_PD
+            own = I
+            has_data = 1
+        elif opcode == EVICT:
+            assert own in (UC, SC)
+            own = I
+        else:
+            raise ValueError(f"opcode {opcode:#x} is not modelled")
+
+        # Data the home returns, after any snoop has written back
+        if opcode in (READSHARED, READCLEAN, READUNIQUE, READONCE, READNOSNP):
+            if comp_resp == RESP_UD_PD:
+                read_data = dirty_data(line, self.seq + (1 if has_data else 0))
+                self.dirty[line] = read_data
+            else:
+                read_data = self.memory(line)
+
+        if has_data:
+            if data is None:
+                data = line_data(line, 0x5A5A0000 + self.seq)
+            low, high = beats(data)
+            data_seq = self.next_seq()
+            self.words.append(pack(DATA_RECORD, kind=REC_DATA, seq=data_seq,
+                                   requester=requester, slot=slot))
+            self.words.append(low)
+            self.words.append(high)
+            self.mem[line] = data
+
+        if own == I:
+            holders.pop(requester, None)
+        else:
+            holders[requester] = own
+        post = aggregate(holders)
+
+        seq = self.next_seq()
+        if opcode in (READSHARED, READCLEAN, READUNIQUE, READONCE, READNOSNP):
+            crc = crc32(read_data)
+        else:
+            crc = 0
+        if mpam is None:
+            mpam = (0x40 + requester * 0x21 + slot) & 0x7FF
+        coherent = opcode not in (READNOSNP, WRITENOSNPFULL)
+        comp_ack = 1 if opcode in (READSHARED, READCLEAN, READUNIQUE) else 0
+        self.words.append(pack(
+            REQ_RECORD, kind=REC_REQ, seq=seq, requester=requester, slot=slot, line=line,
+            opcode=opcode, mem_attr=MEM_ATTR_WB, tgt_id=self.home_of(line), size=6, order=0,
+            snp_attr=1 if coherent else 0, likely_shared=likely_shared, excl=0,
+            exp_comp_ack=comp_ack, ns=0, mpam=mpam, pre_state=pre, post_state=post, crc=crc,
+            has_data=has_data))
+        self.scripts[(self.segment, seq)] = dict(latency=latency, mode=mode, gap=gap, comp_resp=comp_resp,
+                                 dat_resp=dat_resp, retry=retry, grant_first=grant_first,
+                                 pcrd_type=pcrd_type, corrupt=corrupt,
+                                 pass_dirty=comp_resp in (RESP_UD_PD, RESP_SD_PD))
+
+        for snoop in snoops:
+            snoop_seq = self.next_seq()
+            self.words.append(pack(SNP_RECORD, kind=REC_SNP, seq=snoop_seq,
+                                   requester=snoop["requester"], slot=slot, line=line,
+                                   snp_opcode=snoop["snp_opcode"], with_data=snoop["with_data"],
+                                   resp=snoop["resp"], post_state=snoop["post_state"],
+                                   post_sharers=snoop["post_sharers"]))
+            self.snoop_scripts[(self.segment, snoop_seq)] = dict(delay=snoop["delay"], provoke=seq)
+        return seq
+
+    def triggered_snoop(self, line, opcode=SNPSHARED, idle=False):
+        # A snoop that no record asks for, sent when the test sequence says
+        self.extra_snoops.append(dict(segment=self.segment, line=line, opcode=opcode, idle=idle))
+
+    def close_segment(self, **options):
+        self.segments.append(dict(segment=self.segment, start=self.segment_start,
+                                  end=len(self.words), options=options))
+        self.segment += 1
+        self.segment_start = len(self.words)
+
+    def reset_mesh_side(self):
+        # The home nodes and the replayed requesters are reset with the mesh, memory is not
+        self.holders = {}
+        self.dirty = {}
+        self.seq = 0
+
+
+# REPLAY REFERENCE
+# Reads the log back as the engine would and gives what must be seen at its ports.
+
+def replay(capture):
+    requests = []
+    snoops = []
+    segments = []
+    line_last_req = {}
+    line_last_snp = {}
+    shadow = {}
+
+    for segment in capture.segments:
+        options = segment["options"]
+        node_base = options.get("node_base", capture.node_base)
+        if options.get("fresh", True):
+            expected_seq = None
+            shadow = {}
+            counts = dict(req=0, retire=0, crc=0)
+            err_seq = None
+            status = 0
+            line_last_req = {}
+            line_last_snp = {}
+        first_req = len(requests)
+        first_snp = len(snoops)
+        stopped = False
+        done = False
+        index = segment["start"]
+        previous_data = None
+        while index < segment["end"] and not stopped:
+            word = capture.words[index]
+            kind = word >> 254
+            if kind == REC_CTRL:
+                fields = unpack(CTRL_RECORD, word)
+                if fields["code"] == CTRL_END:
+                    done = True
+                index += 1
+                continue
+            seq = (word >> 222) & 0xFFFFFFFF
+            if expected_seq is not None and seq != expected_seq:
+                status |= ST_SEQ_ERROR
+                if err_seq is None:
+                    err_seq = seq
+                stopped = True
+                break
+            expected_seq = seq + 1
+            if kind == REC_DATA:
+                previous_data = (unpack(DATA_RECORD, word), index + 1)
+                index += 3
+                continue
+            if kind == REC_REQ:
+                record = unpack(REQ_RECORD, word)
+                script = capture.scripts[(segment["segment"], seq)]
+                line = record["line"]
+                flit = pack(REQ_FLIT, mpam=record["mpam"], exp_comp_ack=record["exp_comp_ack"],
+                            excl=record["excl"], snp_attr=record["snp_attr"],
+                            mem_attr=record["mem_attr"], order=record["order"], allow_retry=1,
+                            likely_shared=record["likely_shared"], ns=record["ns"],
+                            addr=line << 6, size=record["size"], opcode=record["opcode"],
+                            src_id=node_base + record["requester"], tgt_id=record["tgt_id"])
+                opcode = record["opcode"]
+                flags = 0
+                data_word = NONE
+                if record["has_data"]:
+                    header, data_word = previous_data
+                    assert header["slot"] == record["slot"] and header["seq"] == seq - 1
+                    flags |= F_HAS_DATA | F_WRITE
+                if opcode in (WRITEBACKFULL,):
+                    flags |= F_COPYBACK
+                if opcode in (READSHARED, READCLEAN, READONCE, READNOSNP, READUNIQUE):
+                    flags |= F_READ_DATA
+                if opcode == EVICT:
+                    flags |= F_DATALESS
+                if record["exp_comp_ack"]:
+                    flags |= F_COMP_ACK
+                if script["retry"]:
+                    flags |= F_RETRY
+                if script["grant_first"]:
+                    flags |= F_GRANT_FIRST
+                if script["corrupt"]:
+                    flags |= F_CORRUPT
+                if script["pass_dirty"]:
+                    flags |= F_PASS_DIRTY
+                requests.append(dict(
+                    kind=EXP_KIND_REQ, seq=seq, requester=record["requester"], line=line,
+                    prev_req=line_last_req.get(line, NONE), prev_snp=line_last_snp.get(line, NONE),
+                    latency=script["latency"], mode=script["mode"], gap=script["gap"],
+                    comp_resp=script["comp_resp"], dat_resp=script["dat_resp"], flags=flags,
+                    pcrd_type=script["pcrd_type"], data_word=data_word,
+                    segment=segment["segment"], flit=flit))
+                line_last_req[line] = len(requests) - 1
+                counts["req"] += 1
+                counts["retire"] += 1
+                if script["corrupt"]:
+                    status |= ST_CRC_ERROR
+                    counts["crc"] += 1
+                    if err_seq is None:
+                        err_seq = seq
+                shadow[line] = (record["post_state"], record["requester"])
+                index += 1
+                continue
+            record = unpack(SNP_RECORD, word)
+            script = capture.snoop_scripts[(segment["segment"], seq)]
+            provoke = next(number for number in range(len(requests) - 1, first_req - 1, -1)
+                           if requests[number]["seq"] == script["provoke"])
+            line = record["line"]
+            snoops.append(dict(
+                kind=EXP_KIND_SNP, seq=seq, requester=record["requester"], line=line,
+                provoke=provoke, delay=script["delay"], snp_opcode=record["snp_opcode"],
+                with_data=record["with_data"], resp=record["resp"],
+                src_id=node_base + record["requester"], flags=0,
+                home=capture.home_of(line), segment=segment["segment"]))
+            line_last_snp[line] = len(snoops) - 1
+            shadow[line] = (record["post_state"], record["requester"])
+            index += 1
+
+        for extra in capture.extra_snoops:
+            if extra["segment"] != segment["segment"]:
+                continue
+            flags = S_TRIGGERED
+            state = shadow.get(extra["line"], (I, 0))[0]
+            if extra["idle"]:
+                flags |= S_IDLE
+            else:
+                flags |= S_UNLOGGED
+                status |= ST_DIVERGENCE
+            assert state == I, "triggered snoops go to lines that the engine does not hold"
+            snoops.append(dict(kind=EXP_KIND_SNP, seq=0, requester=0, line=extra["line"],
+                               provoke=NONE, delay=0, snp_opcode=extra["opcode"], with_data=0,
+                               resp=RESP_I, src_id=node_base, flags=flags,
+                               home=capture.home_of(extra["line"]), segment=segment["segment"]))
+
+        armed = options.get("armed", True)
+        if done and not stopped:
+            status |= ST_DONE
+        if armed and options.get("disarm_at_end", False) is False:
+            status |= ST_ARMED
+        mask = options.get("status_mask", ST_ARMED | ST_DONE | ERROR_BITS)
+        flags = 0
+        if options.get("check_counts", True):
+            flags |= G_CHECK_COUNTS
+        if options.get("check_err_seq", err_seq is not None):
+            flags |= G_CHECK_ERR_SEQ
+        if options.get("incomplete", False):
+            flags |= G_INCOMPLETE
+        segments.append(dict(
+            kind=EXP_KIND_SEG, segment=segment["segment"], log_start=segment["start"],
+            log_end=segment["end"], node_base=node_base,
+            snp_wait=options.get("snp_wait", capture.snp_wait),
+            status_mask=mask, status_value=status & mask, req_count=counts["req"],
+            retire_count=counts["retire"], crc_count=counts["crc"],
+            err_seq=err_seq if err_seq is not None else 0, flags=flags,
+            first_req=first_req, req_total=len(requests) - first_req,
+            first_snp=first_snp, snp_total=len(snoops) - first_snp))
+    return requests, snoops, segments
+
+
+# SCENARIOS
+
+def fresh_lines(rng, count, used):
+    lines = []
+    while len(lines) < count:
+        line = rng.getrandbits(30) | (rng.getrandbits(4) << 36)
+        if line not in used:
+            used.add(line)
+            lines.append(line)
+    return lines
+
+
+def workload():
+    capture = Capture("workload")
+    rng = random.Random(11)
+    lines = fresh_lines(rng, 400, set())
+    opcodes = [READSHARED, READSHARED, READCLEAN, READSHARED, READONCE, READCLEAN,
+               READNOSNP, READSHARED]
+    for number, line in enumerate(lines):
+        capture.request(number % 8, line, opcodes[number % len(opcodes)], latency=40)
+    capture.end()
+    capture.close_segment()
+    return capture
+
+
+def idle():
+    capture = Capture("idle")
+    capture.triggered_snoop(0x2A5A5A5A5, SNPSHARED, idle=True)
+    capture.close_segment(armed=False, check_counts=True)
+    return capture
+
+
+def race():
+    capture = Capture("race")
+    rng = random.Random(23)
+    used = set()
+    x_line, y_line, z_line = fresh_lines(rng, 3, used)
+    filler = iter(fresh_lines(rng, 40, used))
+
+    # Requester 5 reads a line that requester 2 holds unique
+    capture.request(2, x_line, READUNIQUE, latency=30)
+    capture.request(5, x_line, READSHARED, latency=30, snoop_delay=4)
+    capture.request(0, next(filler), READSHARED, latency=25)
+
+    # Dirty line passed between requesters
+    capture.request(3, y_line, READUNIQUE, latency=30, pass_dirty=True)
+    capture.request(6, y_line, READUNIQUE, latency=30, pass_dirty=True, snoop_delay=2)
+    capture.request(1, next(filler), READCLEAN, latency=25)
+    capture.request(1, y_line, READSHARED, latency=30, snoop_delay=6)
+
+    # One request that snoops two sharers
+    capture.request(0, z_line, READSHARED, latency=20)
+    capture.request(4, z_line, READSHARED, latency=20, snoop_delay=1)
+    capture.request(7, z_line, READUNIQUE, latency=20, snoop_delay=3)
+    for number in range(8):
+        capture.request(number, next(filler), READSHARED, latency=35)
+
+    # Same-slot pairs, the second sent at a sweep of offsets from the first one's retire
+    pairs = fresh_lines(rng, 16, used)
+    for number, line in enumerate(pairs):
+        capture.request(0, line, READONCE, latency=20)
+        capture.nop(1)
+        capture.gate(wait_sent=len(capture.scripts), delay=4 + number)
+        capture.request(1, line, READONCE, latency=20)
+    capture.end()
+    capture.close_segment()
+    return capture
+
+
+def writes():
+    capture = Capture("writes")
+    rng = random.Random(31)
+    used = set()
+    lines = fresh_lines(rng, 9, used)
+
+    # Comp and DBIDResp apart, in both orders, and together
+    for number, line in enumerate(lines[:9]):
+        capture.request(number % 8, line, WRITENOSNPFULL, latency=4 + number, mode=number % 3,
+                        gap=12 + number)
+    for number, line in enumerate(lines[:9]):
+        capture.request((number + 3) % 8, line, READNOSNP, latency=20)
+
+    # WriteUniqueFull that invalidates a sharer
+    shared_line, back_line = fresh_lines(rng, 2, used)
+    capture.request(1, shared_line, READSHARED, latency=20)
+    capture.request(2, shared_line, WRITEUNIQUEFULL, latency=6, mode=2, gap=20, snoop_delay=3)
+    capture.request(3, shared_line, READSHARED, latency=20)
+
+    # Write-back of a dirty line
+    capture.request(4, back_line, READUNIQUE, latency=20, pass_dirty=True)
+    capture.request(4, back_line, WRITEBACKFULL, latency=5)
+    capture.request(5, back_line, READSHARED, latency=20)
+
+    # DBIDResp arrives while data records are still being written
+    burst = fresh_lines(rng, 24, used)
+    for number, line in enumerate(burst):
+        capture.request(number % 8, line, WRITENOSNPFULL if number % 2 else WRITEUNIQUEFULL,
+                        latency=2, mode=number % 3, gap=3)
+    for number, line in enumerate(burst[:8]):
+        capture.request(number % 8, line, READONCE, latency=15)
+    capture.end()
+    capture.close_segment()
+    return capture
+
+
+def retry():
+    capture = Capture("retry")
+    rng = random.Random(41)
+    used = set()
+    lines = fresh_lines(rng, 48, used)
+    for number, line in enumerate(lines[:32]):
+        retried = number % 4 == 1
+        capture.request(number % 8, line, READSHARED if number % 2 else READONCE, latency=25,
+                        retry=retried, grant_first=number == 9, pcrd_type=1 + number % 3,
+                        gap=8 + number % 17, mode=1 if number % 5 == 0 else 0)
+    for number, line in enumerate(lines[32:]):
+        capture.request(number % 8, line, WRITENOSNPFULL, latency=8, mode=number % 3, gap=5,
+                        retry=number % 3 == 0, pcrd_type=2)
+    capture.end()
+    capture.close_segment()
+    return capture
+
+
+def errors():
+    capture = Capture("errors")
+    rng = random.Random(53)
+    lines = fresh_lines(rng, 24, set())
+    for number, line in enumerate(lines[:20]):
+        capture.request(number % 8, line, READONCE if number % 3 else READNOSNP, latency=30,
+                        corrupt=number == 5)
+    sent = len(capture.scripts)
+    capture.gate(wait_sent=sent, wait_done=sent, delay=20)
+    capture.skip_seq(2)
+    for number, line in enumerate(lines[20:]):
+        capture.request(number, line, READONCE, latency=30)
+    capture.end()
+    capture.close_segment(check_err_seq=True)
+    return capture
+
+
+def snoops():
+    capture = Capture("snoops", snp_wait=200)
+    rng = random.Random(61)
+    used = set()
+    early_line, a_line, b_line = fresh_lines(rng, 3, used)
+    filler = iter(fresh_lines(rng, 20, used))
+
+    # The snoop reaches the engine about forty trace cycles before its record
+    capture.request(1, early_line, READSHARED, latency=20)
+    capture.request(2, early_line, READSHARED, latency=20, snoop_delay=0)
+    capture.pace[len(capture.words) - 1] = (len(capture.scripts), 0, 40)
+
+    # Two snoops that arrive in the reverse of their logged order
+    capture.request(3, a_line, READSHARED, latency=20)
+    capture.request(4, b_line, READSHARED, latency=20)
+    capture.request(5, a_line, READSHARED, latency=20, snoop_delay=45)
+    capture.request(6, b_line, READSHARED, latency=20, snoop_delay=0)
+    for number in range(8):
+        capture.request(number, next(filler), READCLEAN, latency=30)
+    capture.end()
+
+    # An unlogged snoop after the end of the log
+    capture.triggered_snoop(next(filler), SNPSHARED)
+    capture.close_segment(check_err_seq=True)
+    return capture
+
+
+def disarm():
+    capture = Capture("disarm")
+    rng = random.Random(71)
+    lines = fresh_lines(rng, 64, set())
+    for number, line in enumerate(lines):
+        choice = number % 4
+        if choice == 0:
+            capture.request(number % 8, line, READUNIQUE, latency=40, pass_dirty=True)
+        elif choice == 1:
+            capture.request(number % 8, line, READSHARED, latency=40)
+        elif choice == 2:
+            capture.request(number % 8, line, READCLEAN, latency=40)
+        else:
+            capture.request(number % 8, line, READUNIQUE, latency=40)
+    capture.end()
+    capture.close_segment(incomplete=True, check_counts=False,
+                          status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS,
+                          disarm_at_end=True)
+    capture.triggered_snoop(lines[0] ^ 0x1, SNPSHARED, idle=True)
+    capture.close_segment(armed=False, check_counts=False,
+                          status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS)
+    return capture
+
+
+def regs():
+    capture = Capture("regs", node_base=0x25)
+    rng = random.Random(83)
+    for number, line in enumerate(fresh_lines(rng, 12, set())):
+        capture.request(number % 8, line, READSHARED if number % 2 else READNOSNP, latency=12)
+    capture.end()
+    capture.close_segment()
+    return capture
+
+
+def reset_mesh():
+    capture = Capture("reset_mesh")
+    rng = random.Random(97)
+    used = set()
+
+    # Traffic that the mesh reset cuts
+    for number, line in enumerate(fresh_lines(rng, 48, used)):
+        capture.request(number % 8, line, READSHARED if number % 3 else READUNIQUE, latency=30,
+                        pass_dirty=number % 5 == 0)
+    capture.end()
+    capture.close_segment(incomplete=True, check_counts=False, status_mask=0)
+
+    # Full replay after the last reset, sequence numbers from zero
+    capture.reset_mesh_side()
+    for number, line in enumerate(fresh_lines(rng, 24, used)):
+        capture.request(number % 8, line, READSHARED if number % 2 else READONCE, latency=20)
+    capture.end()
+    capture.close_segment()
+    return capture
+
+
+def reset_trace():
+    capture = Capture("reset_trace")
+    rng = random.Random(101)
+    lines = fresh_lines(rng, 160, set())
+    position = 0
+    for window in range(8):
+        count = 72 if window == 0 else 10
+        for line in lines[position:position + count]:
+            capture.request(position % 8, line, READSHARED if position % 2 else READONCE,
+                            latency=60)
+            position += 1
+
+        # Trace reset lands in this run of NOP words, after every earlier request has left
+        capture.gate(wait_sent=position, delay=2)
+        capture.nop(12)
+    for line in lines[position:]:
+        capture.request(position % 8, line, READCLEAN, latency=20)
+        position += 1
+    capture.end()
+    capture.close_segment()
+    return capture
+
+
+def reset_apb_all():
+    capture = Capture("reset_apb_all")
+    rng = random.Random(107)
+    used = set()
+
+    # Replay that must survive APB resets
+    for number, line in enumerate(fresh_lines(rng, 64, used)):
+        capture.request(number % 8, line, READSHARED if number % 2 else READONCE, latency=40)
+    capture.end()
+    capture.close_segment()
+
+    # Traffic cut by all resets together, then a clean replay
+    capture.reset_mesh_side()
+    for number, line in enumerate(fresh_lines(rng, 40, used)):
+        capture.request(number % 8, line, READUNIQUE if number % 4 == 0 else READSHARED,
+                        latency=30, pass_dirty=number % 8 == 0)
+    capture.end()
+    capture.close_segment(incomplete=True, check_counts=False, status_mask=0)
+    capture.reset_mesh_side()
+    for number, line in enumerate(fresh_lines(rng, 16, used)):
+        capture.request(number % 8, line, READCLEAN, latency=20)
+    capture.end()
+    capture.close_segment()
+    return capture
+
+
+SCENARIOS = dict(workload=workload, idle=idle, race=race, writes=writes, retry=retry,
+                 errors=errors, snoops=snoops, disarm=disarm, regs=regs, reset_mesh=reset_mesh,
+                 reset_trace=reset_trace, reset_apb_all=reset_apb_all)
+
+
+# OUTPUT
+
+def write_cases(name, capture, folder, command):
+    requests, snoop_list, segments = replay(capture)
+    entries = []
+    for segment in segments:
+        entries.append(pack(EXP_SEG, **segment))
+    for word, (wait_sent, wait_done, delay) in sorted(capture.pace.items()):
+        entries.append(pack(EXP_PACE, kind=EXP_KIND_PACE, word=word, wait_sent=wait_sent,
+                            wait_done=wait_done, delay=delay))
+    for request in requests:
+        entries.append(pack(EXP_REQ, **request))
+    for snoop in snoop_list:
+        entries.append(pack(EXP_SNP, **snoop))
+    entries.append(pack(EXP_SEG, kind=EXP_KIND_END))
+
+    header = f"// generated by {command}\n"
+    with open(folder / f"{name}.log.hex", "w") as log_file:
+        log_file.write(header)
+        for word in capture.words:
+            log_file.write(f"{word:064x}\n")
+    with open(folder / f"{name}.exp.hex", "w") as exp_file:
+        exp_file.write(header)
+        for entry in entries:
+            exp_file.write(f"{entry:0128x}\n")
+    return requests, snoop_list, segments
+
+
+def summary(name, capture, requests, snoop_list, segments):
+    lines = [f"{name}: {len(capture.words)} log words, {len(requests)} requests, "
+             f"{len(snoop_list)} snoops"]
+    for segment in segments:
+        lines.append(f"  segment {segment['segment']}: status {segment['status_value']:#06x} "
+                     f"of mask {segment['status_mask']:#06x}, REQ_COUNT {segment['req_count']}, "
+                     f"ERR_SEQ {segment['err_seq']}")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--quiet", action="store_true")
+    arguments = parser.parse_args()
+    folder = pathlib.Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    command = "python3 model/cre_ref.py --out tests/cases"
+    for name, build in SCENARIOS.items():
+        if arguments.only and name not in arguments.only:
+            continue
+        capture = build()
+        requests, snoop_list, segments = write_cases(name, capture, folder, command)
+        if not arguments.quiet:
+            print(summary(name, capture, requests, snoop_list, segments))
+
+
+if __name__ == "__main__":
+    main()
