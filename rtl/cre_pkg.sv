@@ -12,7 +12,7 @@ package cre_pkg;
   localparam int STATE_W = 3;
   localparam int WDB_LINES = 64;
   localparam int WDB_LINE_W = 6;
-  localparam int SHADOW_SEQ_W = 4;
+  localparam int SHADOW_SEQ_W = 3;
 
   // LINE STATES
   localparam logic [2:0] ST_I = 3'd0;
@@ -92,6 +92,7 @@ package cre_pkg;
     logic [STATE_W-1:0] state;
     logic [7:0] sharers;
     logic [NODE_W-1:0] home;                  // TgtID of the line's home node
+    logic ns;
     logic [SHADOW_SEQ_W-1:0] seq;             // low bits of the last sequence number
   } shadow_word_t;
 

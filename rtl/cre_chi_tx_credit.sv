@@ -1,0 +1,25 @@
+// Link credit count of one CHI transmit channel.
+module cre_chi_tx_credit (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic chi_lcrdv,
+  input  logic take,
+  output logic has_credit
+);
+
+  logic lcrdv_q;
+  logic [3:0] count_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lcrdv_q <= 1'b0;
+      count_q <= '0;
+    end else begin
+      lcrdv_q <= chi_lcrdv;
+      count_q <= count_q + 4'(lcrdv_q) - 4'(take);
+    end
+  end
+
+  assign has_credit = count_q != 4'd0;
+
+endmodule
