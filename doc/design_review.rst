@@ -1,0 +1,321 @@
+Dunnart-CRE design review
+=========================
+
+The plan was reviewed before design work, by reviewers who had no part in it and had only
+the statement of work and the plan. They worked concrete cases through it (area and pins
+against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's hazards) and reported only faults that they could show. The plan
+was then fixed. No requirement was eased.
+
+A second review found six more faults by reading the fixed plan. Later changes to the
+architecture, and faults found by reading the RTL against this specification, were reviewed
+the same way. Their rows follow, with those that have no fix yet listed last.
+
+Bench runs are named as in the testbench. "Murphi message model" and "Murphi pipeline model"
+are the two protocol models run by ``make model``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Reset is held while the engine is disarmed. The root gate is closed, so the synchronous
+       resets behind it never happen and ``chi_txreq_flitv``, the ``lcrdv`` outputs and
+       ``trace_ready`` stay unknown or keep their last value. An ``lcrdv`` stuck at 1 returns
+       a credit every cycle.
+     - high
+     - The gated root's enable includes the domain's reset, stretched for 16 cycles after
+       release. Control outputs are forced low by the asynchronously asserted reset.
+     - four-state reset simulation, reset_mesh, reset_trace, reset_apb_all
+   * - 2
+     - Disarm with 20 reads outstanding. The root gate closes, CompData is lost, no CompAck
+       is sent and the home node's trackers stay open. After a replay, a snoop to a line that
+       the engine still holds meets a stopped clock and is never answered.
+     - high
+     - Disarm is a drain (grants stop, entries retire, held lines are given up, links are
+       taken down, ``trace_ready`` falls) and only then does the gate close. The link layer,
+       the credit counters and an idle snoop responder stay on the free root.
+     - disarm, idle
+   * - 3
+     - 32 entries on one hot line. The home node holds the first behind a snoop whose record
+       sits after a request that waits for a free entry, which is a deadlock. A snoop that the
+       log lacks waits for ever.
+     - high
+     - The decoder reads past one held request record. A snoop whose record is late or absent
+       is answered from the shadow after a programmable wait, and the replay stops with a
+       divergence error.
+     - Murphi message model (the deadlock), snoops
+   * - 4
+     - After capture, ``scan_en`` rises while ``scan_clk`` is high. The controller's mux
+       switches to a high ``scan_clk`` and every domain, the unselected one too, sees an extra
+       edge.
+     - high
+     - ``test_mode`` and ``scan_en`` are retimed on the falling edge of ``scan_clk`` and drive
+       the mux select and the pulse start. The gates sit ahead of the muxes.
+     - controller simulation
+   * - 5
+     - A trace reset alone moves the write pointer from 50 to 0 against a read pointer of 37,
+       and 78 stale words are replayed. A mesh reset alone clears the APB handshake's echo and
+       the last write is executed again.
+     - high
+     - A reset of either FIFO domain clears both pointer sets, and ``trace_ready`` stays low
+       until both domains are out of reset. The APB crossing is a four-phase handshake, and an
+       access that overlaps a mesh reset ends with PSLVERR and no effect.
+     - reset_trace, reset_mesh, reset_apb_all
+   * - 6
+     - A WriteUniqueFull retires on Comp, entry 5 is reused, and the late DBIDResp for TxnID 5
+       is taken by the new read. Retiring on DBIDResp instead releases dependents before Comp.
+     - high
+     - Each entry keeps a bit for every response it expects. It retires, frees its TxnID and
+       publishes its post-state only when all are done.
+     - writes, Murphi message model
+   * - 7
+     - Requester 2 holds line X unique and requester 5 reads X. With a single node ID the
+       home node cannot snoop requester 2, the logged SnpShared never comes, and the replay
+       stalls.
+     - high
+     - Each replayed requester has its own node ID, ``NODE_BASE`` plus its number. The mesh
+       stop must route all eight IDs to the port. (The plan's routing of RXSNP by TgtID was
+       replaced later, see row A1.)
+     - race
+   * - 8
+     - Entry 3 retires at edge N on slot 17 and entry 9 is allocated on slot 17 at N+2. The
+       retire compare misses it, its shadow read returns the old word, and it never becomes
+       ready.
+     - high
+     - An allocation compares against the shadow writes in flight and takes their word and
+       dependency clear. The shadow read bypasses a write to the same slot.
+     - Murphi pipeline model, race
+   * - 9
+     - A data record's beat is written to a single-port write-data macro in the cycle in
+       which a DBIDResp reads another line from it.
+     - medium
+     - An arbiter on the buffer serves reads first and stalls the decoder, which the FIFO
+       absorbs.
+     - writes
+   * - 10
+     - The Gray read pointer is bounded at one trace period (1429 ps), which is longer than the
+       1250 ps in which it can change. The writer can see a pointer one step ahead and
+       overwrite an unread word.
+     - high
+     - Both pointer crossings are bounded at 1000 ps. Other crossings are bounded at one
+       period of the destination clock.
+     - sign-off timing and crossings
+   * - 11
+     - The 46-bit payload word cannot hold the 42-bit line address and the 7-bit opcode.
+       About 40 bits an entry were not counted in the area.
+     - medium
+     - The payload macro holds address bits [47:6] and MemAttr. The other request fields are
+       kept in the entry's flip-flops and counted in the area estimate.
+     - workload (every TXREQ field is checked against the reference model)
+   * - 12
+     - With ``mesh_clk`` on the south edge and controller A in the south-west corner, the mux,
+       pulse gate, root gate, three buffer levels, a leaf gate and 300 um of wire give 410 to
+       470 ps of insertion against 350 ps.
+     - medium
+     - The ``mesh_clk`` pin is in the middle of the east edge, controller A is near the
+       centroid of its sinks, the path from pin to root is two cells, and the trunk runs on M6
+       and M7.
+     - insertion and skew script
+   * - 13
+     - An arm flip-flop beside the root gate is clocked at about 110 ps while the domain is at
+       350 ps, a skew of 240 ps.
+     - medium
+     - The arm flip-flop and the synchronizers sit on the free root, which is balanced with
+       the gated root. Only the controllers' own flip-flops are reported apart.
+     - insertion and skew script
+   * - 14
+     - An entry is held for the round trip plus nine cycles. At a DRAM-like 80 cycles, one
+       request each two cycles needs 45 entries.
+     - medium
+     - The specification states the testbench's round trip (40 cycles to the first CompData
+       beat) and the bound ``SB_ENTRIES`` >= (L + 9) / 2.
+     - workload
+
+Second review
+-------------
+
+These faults were found by reading the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - No storage holds the address of a held line. At disarm, requester 3 holds the line of
+       slot 17 dirty, but its address left with the payload entry at retire, so the drain
+       cannot build the WriteBackFull. A snoop that matches no record cannot be tied to a
+       slot either.
+     - high
+     - The shadow word holds the line address. A snoop that matches no record is looked up by
+       a search of both shadow banks.
+     - disarm, snoops
+   * - S2
+     - The functional clock depends on a flip-flop clocked on the falling edge of
+       ``scan_clk``, which never toggles in functional mode. The mux select is unknown from
+       power-up, so the mesh domain may run on the idle ``scan_clk``.
+     - high
+     - The retimed select is ANDed with the raw ``test_mode`` pin. ``test_mode`` changes only
+       while the resets are asserted.
+     - four-state reset simulation, controller simulation
+   * - S3
+     - Dirty data returned by the mesh is discarded. Requester 2 receives CompData UD_PD, and
+       the logged SnpShared that follows expects SnpRespData SC_PD, for which the engine has no
+       data. The dirty line is lost.
+     - high
+     - PassDirty data is written into a buffer line reserved at the grant and kept until it
+       is written back or passed on. With no free line the read is not granted and the
+       replay stops with a capacity error.
+     - race, writes, disarm (the capacity error is not exercised)
+   * - S4
+     - Two snoops arrive in the reverse of their logged order. The first does not match the
+       head record, and the replay ends with a divergence error although the log is right.
+     - high
+     - Up to eight snoops are held, and each is answered when its record reaches the head of
+       the record queue, which is log order. Divergence is reported only when a snoop's wait expires.
+     - snoops, Murphi message model
+   * - S5
+     - A full scoreboard blocks the snoop records that its entries need. All entries
+       wait on home nodes that wait for snoop answers, whose records stand behind the next
+       request in the log.
+     - high
+     - The log places each snoop-response record directly after the request that provokes
+       it, and the record queue holds ``SB_ENTRIES`` records, enough for every entry's snoops.
+     - Murphi message model, race (the full-scoreboard case is not built in the bench)
+   * - S6
+     - A mesh reset alone drops both links without the deactivation handshake. The mesh stop's
+       link and the home nodes' trackers for the engine's node IDs are left open, and no later
+       replay can run.
+     - high
+     - ``mesh_rst_n`` is asserted only together with the reset of the mesh stop and the home
+       nodes, as the integration notes state. Disarm stops the engine alone.
+     - reset_mesh
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The CHI Issue E SNP flit carries no TgtID, so the plan's routing of RXSNP by TgtID
+       cannot work. A home node that snoops requesters 2 and 5 on one line sends two
+       identical flits.
+     - high
+     - A snoop is matched to a queued record by line address and opcode, and the record
+       names the requester. The answer's SrcID is ``NODE_BASE`` plus that requester.
+       Identical snoops take matching records in log order.
+     - race, snoops
+   * - A2
+     - The shadow word must now hold the line address and the home node ID. At 42 + 3 + 8 + 7
+       bits that leaves 4 bits of the sequence number in the 64-bit word, and 3 bits once
+       the NS bit of A4 is added. A rule that compared sequence numbers through the shadow
+       would alias every 8 records.
+     - low
+     - None needed. No release, snoop or drain rule reads the field, which is kept for
+       debug.
+     - none needed
+   * - A3
+     - The plan takes both links to STOP at disarm, which conflicts with answering snoops
+       while idle. With the receive link in STOP the mesh cannot deliver a snoop, and with
+       the transmit link in STOP the answer cannot be sent, so the home node waits for ever.
+     - high
+     - The transmit link goes to STOP and the receive link follows the mesh. A snoop brings
+       the transmit link back to RUN for the answer.
+     - idle, disarm
+   * - A4
+     - A line held dirty in the Secure space (NS 0) is written back by the drain with NS 1,
+       because the shadow word has no NS bit. The data goes to the Non-secure address and
+       the Secure line stays recorded as held.
+     - medium
+     - The shadow word holds NS, written at retire from the request, and the drain's
+       requests take it. The sequence field is narrowed to 3 bits to make room.
+     - not covered (the bench logs no Secure line)
+   * - A5
+     - Requester 2 holds line X in SC and requester 5 in SD. The shadow records no owner, so
+       a drain that takes the lowest-numbered holder as owner sends Evict from requester 5
+       and WriteBackFull from requester 2, which the home node does not record as owner.
+     - medium
+     - The write-data buffer's line table keeps the owner of each dirty line, set from the
+       read whose PassDirty data filled it. The drain sends WriteBackFull from that owner and
+       Evict from every other holder.
+     - not covered
+   * - A6
+     - Requesters 2 and 5 hold line X in SC at disarm. The drain's Evict from requester 5
+       logs post-state SC, so a retire that sets the sharer bit for any post-state but I sets
+       requester 5's bit again. The slot ends in state I with sharer 5 left over, and a later
+       drain on the slot sends Evict from requester 5 for a line it never held.
+     - medium
+     - The retire of a drain request clears the requester's sharer bit whatever its
+       post-state.
+     - not covered
+
+Open findings
+-------------
+
+These faults were found by reading the drain and the reconstructor against this
+specification. None has a fix yet, and each is stated as a limit in the interface
+specification until it has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - During the drain, requesters 2 and 5 share line X and a home node snoops both with
+       SnpUnique, sending two identical flits. The first is answered from requester 2 and sets
+       the slot to I with no sharers, so the second finds no holder and is answered from
+       ``NODE_BASE`` + 0. The home node never hears from requester 5.
+     - high
+     - None yet. Clearing only the answering holder's sharer bit, and setting state I only
+       when no holder is left, would answer the second snoop from requester 5.
+     - not covered
+   * - O2
+     - Requester 3 gains line X clean and stores to it, so the log's next state is UD, and the
+       engine is then disarmed. No buffer line holds X's data. The drain sends WriteBackFull
+       with zero data and sets the divergence error, and memory at X is overwritten with
+       zeros.
+     - high
+     - None yet. Sending that write with all BE bits low would give up the line without
+       writing memory.
+     - not covered
+   * - O3
+     - Requester 2 holds line X in UC after a clean CompData, and the logged answer to a
+       later SnpShared is SnpRespData SC. The engine keeps only dirty data, so it answers
+       SnpResp I without data and the replay stops with a divergence error.
+     - medium
+     - None yet. Keeping clean read data would cost a buffer line for each read.
+     - not covered
+   * - O4
+     - A home node retries six requests of requester 0 at once, and its six PCrdGrants
+       overtake their RetryAcks on the way to the engine. Four grants fill the pool, and the
+       fifth, finding no waiting entry and no room, stops the replay with a capacity error
+       although the log is sound.
+     - medium
+     - None yet. A pool of ``SB_ENTRIES`` grants, one for each entry that can be retried,
+       could not overflow.
+     - not covered

@@ -1,0 +1,707 @@
+Dunnart-CRE specification
+=========================
+
+Dunnart-CRE is the coherent-traffic replay engine of the debug module. It reads a
+captured log of coherent requests and reissues them into the mesh through one AMBA CHI
+Issue E requester port, so that the original order of requests, snoops and responses is
+reproduced and a silicon race can be seen again. There is one engine on each die.
+
+The block is one flat level, ``dunnart_cre``, in ASAP7 at 800 MHz on ``mesh_clk``, with nine
+SRAM macros. It was planned at about 50,000 placed instances, and its first synthesis has
+81,465 (section "Outline"). What is seen at the ports and registers
+is specified in *Dunnart-CRE interface*, and the integrator's rules are in
+*Dunnart-CRE integration notes*.
+
+Design
+------
+
+The log enters on the west edge as a 256-bit valid/ready stream and CHI leaves on the east
+edge, so data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 44
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Clock controller A
+     - ``cre_occ`` (``u_occ_mesh``)
+     - mesh_clk, scan_clk
+     - gated and free roots of the mesh domain
+   * - Clock controller B
+     - ``cre_occ`` (``u_occ_trace``)
+     - trace_clk, scan_clk
+     - gated and free roots of the trace domain
+   * - Log ingest
+     - ``cre_ingest``
+     - trace_clk, mesh_clk
+     - trace port register, 64-entry two-clock FIFO in four fakeregfile_64x64, Gray pointers
+   * - Record decoder
+     - ``cre_decoder``
+     - mesh_clk
+     - splits request, snoop-response, data and control records, checks sequence numbers,
+       runs the disarm drain
+   * - Race-ordering scoreboard
+     - ``cre_scoreboard``
+     - mesh_clk
+     - ``SB_ENTRIES`` entries, dependency vectors, age matrix, oldest-ready select, payload
+       in one fakeregfile_32x46
+   * - Directory shadow
+     - ``cre_shadow``
+     - mesh_clk
+     - 512 line slots in two fakeram_256x64, read-modify-write pipeline with bypass
+   * - Snoop and response reconstructor
+     - ``cre_reconstructor``
+     - mesh_clk
+     - held snoops, snoop-response records in log order, CRC-32 of read data
+   * - Mesh port
+     - ``cre_chi_port``
+     - mesh_clk
+     - CHI link layer, credits, 64-line write-data buffer in two fakeram7_64x256
+   * - Registers
+     - ``cre_regs``
+     - apb_clk, mesh_clk
+     - APB4 slave, four-phase handshake, register file on the mesh side
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the wrappers
+``cre_sram_*``, ``cre_clock_gate``, ``cre_clock_mux``, ``cre_sync`` and ``cre_reset_sync``.
+No macro is replaced by flip-flops.
+
+Request life
+~~~~~~~~~~~~
+
+- The decoder reads one FIFO word a cycle. Request records go to the scoreboard, data
+  records to the write-data buffer ahead of their request, and snoop-response records to the
+  reconstructor's queue.
+- Each of the eight replayed requesters is a separate CHI node, with SrcID ``NODE_BASE``
+  plus the requester number.
+- On allocation the new entry takes a dependency bit for each older entry on the same line
+  slot, and reads the slot's shadow word once. Later writes to the slot are forwarded into the
+  entry's copy, and the entry does not read the shadow again.
+- An entry is ready when its dependency vector is empty and its copy of the shadow state
+  equals the logged pre-state. The oldest ready entry is granted, one a cycle.
+- An entry retires when all responses that its opcode expects have arrived and all flits
+  that it owes have left. Only then is its TxnID free and its post-state written to the shadow.
+- The reconstructor answers home-node snoops in log order and checks the CRC-32 of read data
+  against the log.
+
+The release and retire rules, the snoop rules and the outcome of each collision are given in
+*Dunnart-CRE interface* (section "Collisions").
+
+Scoreboard size
+~~~~~~~~~~~~~~~
+
+An entry is held for the mesh round trip L plus about nine cycles of the engine's
+pipeline (allocation to grant, grant to flit, response to retire). One request every two mesh
+cycles therefore needs
+
+.. math::
+
+   \mathrm{SB\_ENTRIES} \ge \frac{L + 9}{2}
+
+The testbench's mesh model returns the first CompData beat 40 mesh cycles after the TXREQ
+flit leaves the pins (a system-cache hit), which gives 24.5, so at least 25 entries.
+``SB_ENTRIES`` is 32, inside the accepted range of 24 to 48. A DRAM-like round trip of 80
+cycles would need 45 entries, so the stated throughput holds for the testbench's round trip
+only. The workload run prints ``FIGURE replay_cycles_per_request``, which must be at most 2.0.
+
+Two other resources can limit a replay before the entry count does:
+
+- The 64 write-data buffer lines serve the data records of writes, by a reservation
+  for every granted read that can return dirty data (ReadShared, ReadUnique,
+  ReadNotSharedDirty), and by the dirty lines that the engine's requesters hold, one a slot.
+  Each entry holds at most one line. Besides the entries' lines, one line may be taken by a
+  data record whose request is not yet allocated and one sits in the decoder's offer, so a
+  read grant always finds a line while at most 64 - ``SB_ENTRIES`` - 2 slots are dirty. That
+  is 30 slots at 32 entries and 14 at 48. Beyond it, a grant can fail with a capacity error,
+  which stops the replay.
+- The capture tool assigns the 512 line slots in order of first use, so a log touches at most
+  512 distinct lines.
+
+Wake budget
+~~~~~~~~~~~
+
+A response sampled at the RXRSP or RXDAT port register at edge N must make a dependent entry
+ready within six mesh cycles without contention, shadow read-modify-write included. The
+pipeline below is the one that the cycle-level Murphi model checks.
+
+=========  ========================================================================
+Edge       Step
+=========  ========================================================================
+N          response flit in the port register, opcode and TxnID decoded
+N+1        expected-response bit of the entry cleared, retire picked, word merged
+N+2        shadow write register loaded, slot compared against all entries and the
+           allocation in flight
+N+3        word in the bank and forwarded to the dependents' copies, dependency column
+           of the retired entry cleared, TxnID free
+N+4        dependent's ``ready`` registered
+N+5        grant registered, TXREQ flit loaded
+N+6        spare
+=========  ========================================================================
+
+The dependent is ready at N+4, two cycles inside the budget. A snoop update that is between
+its shadow read and its write holds off the retire pick until its write is issued, which is
+the contention that the budget excludes.
+
+Clocks
+------
+
+=============  ==========  =================================  ===========================
+Clock          Period      Source                             Domain roots
+=============  ==========  =================================  ===========================
+``mesh_clk``   1250 ps     mesh PLL, controller A             gated and free
+``trace_clk``  1428.57 ps  debug PLL, controller B            gated and free
+``apb_clk``    10 ns       system, clock mux only             one
+``scan_clk``   10 ns       test pin, shift only               feeds all roots in shift
+=============  ==========  =================================  ===========================
+
+The four clocks are asynchronous to each other. The SDC clock name equals the port name.
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Both controllers are instances of ``cre_occ``, designed for this block. Each drives a gated
+root and a free root. Each root is an ICG on the PLL clock followed by a clock mux that
+selects ``scan_clk`` in shift, so the path from the clock pin to a root is two cells deep.
+
+- The gated root's ICG is both the capture pulse gate and the domain's idle gate. Its
+  functional enable is registered on the free root. In the mesh domain it is the arm bit, or
+  the engine busy, or a reset of either FIFO domain stretched for 16 cycles after release. In
+  the trace domain it is the arm bit seen there, or a write in progress, or the same stretched
+  reset.
+- The free root's ICG only passes capture pulses and is open in functional mode.
+- ``test_mode`` and ``scan_en`` are retimed on the falling edge of ``scan_clk``. The mux select
+  and the capture start are the retimed value ANDed with the raw ``test_mode`` pin. In
+  functional mode ``scan_clk`` is not running, and without the AND the select would hang on a
+  flip-flop that is not clocked. ``test_mode`` may change only while all resets are asserted.
+- In capture the fall of the retimed ``scan_en`` is synchronized to the PLL clock, and a
+  two-bit shift register opens the ICG for exactly two PLL cycles. ``test_capture_sel``
+  picks the domain (0 mesh, 1 trace).
+- The controller's flip-flops run on the PLL clock ahead of the gate, are not scanned, and
+  are timed in all modes.
+- Unit-level clock gates are inferred by synthesis from register enables. Their test enable
+  is ``scan_en``, so they are open in shift and exercised in capture.
+- The apb domain has only a clock mux, selecting ``scan_clk`` when ``test_mode`` is high.
+
+Modes
+~~~~~
+
+=========  =========  =======  ================================  ================================  ========
+Mode       test_mode  scan_en  mesh domain                       trace domain                      apb
+=========  =========  =======  ================================  ================================  ========
+func       0          0        mesh_clk                          trace_clk                         apb_clk
+shift      1          1        scan_clk, all gates open          scan_clk, all gates open          scan_clk
+capture    1          0        two mesh_clk pulses when          two trace_clk pulses when         none [#]_
+                               ``test_capture_sel`` is 0         ``test_capture_sel`` is 1
+=========  =========  =======  ================================  ================================  ========
+
+.. [#] The apb root's mux follows the raw ``test_mode`` pin, so ``scan_clk`` must be stopped
+   during the capture window, or the apb domain receives its edges.
+
+The SDC for each mode is in ``constraints/``. In capture only the selected domain receives
+pulses, one domain per pattern.
+
+The tester drops ``scan_en`` in the high phase of ``scan_clk`` after the last shift edge,
+which the 4.0 ns input delay gives, and the falling edge that follows starts the capture.
+``scan_en`` rises again either in a high phase with ``scan_clk`` running or, with ``scan_clk``
+stopped for the capture, while it is low. The capture takes the synchronizer's two PLL cycles
+and the two pulses, about 11 ns at 700 MHz, so ``scan_en`` stays low for at least 30 ns.
+
+Crossings
+~~~~~~~~~
+
+Each crossing goes through a two-flop ``cre_sync``:
+
+- the FIFO's Gray write and read pointers, bounded by ``set_max_delay -ignore_clock_latency``
+  of 1000 ps, below the 1250 ps after which the read pointer can change again, so at most
+  one bit of a pointer is ever in flight
+- the arm bit into the trace domain, and each FIFO domain's reset into the other domain
+- the APB four-phase handshake, with the data held stable while the request is high
+- the mesh reset into the apb domain
+
+The pointers are bounded at 1000 ps, and the other crossings at one period of the
+destination clock, each with ``set_false_path -hold``. There are no clock groups.
+
+Resets
+------
+
+``mesh_rst_n``, ``trace_rst_n`` and ``apb_rst_n`` are active low. Each enters a
+``cre_reset_sync`` on its domain's free root, which asserts asynchronously and releases after
+two edges. In test mode the synchronizer is bypassed to the raw pin. All other registers
+reset synchronously, because the ASAP7 scan flip-flops have no reset pin. The port control
+outputs are the output register ANDed with the synchronized reset, so they fall at the
+asserting edge, before any clock.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held at least 100 ns with all clocks running. That is 80 mesh cycles, 70
+trace cycles and 10 apb cycles. The longest thing that a reset must clear is the APB
+handshake, as the derivation below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Reset
+     - What must settle while it is asserted
+     - Time, worst case
+   * - any
+     - gated root re-opened by the reset term of its enable (ICG latch, one edge), then one
+       edge for the synchronous resets behind it
+     - 2 cycles of the domain
+   * - ``trace_rst_n``
+     - reset synchronized into the mesh domain (2 mesh edges), mesh-side pointers cleared (1),
+       cleared pointers through both Gray synchronizers (2 edges each side)
+     - 3 trace + 5 mesh cycles, 10.5 ns
+   * - ``mesh_rst_n``
+     - reset synchronized into the trace and apb domains (2 edges each), an APB access in
+       flight ended with PSLVERR and its request dropped (1 apb), request low seen on the mesh
+       side (2 mesh)
+     - 3 apb + 2 mesh + 3 trace cycles, 36.8 ns
+   * - ``apb_rst_n``
+     - request dropped (1 apb), seen on the mesh side (2 mesh), acknowledge dropped (1 mesh),
+       acknowledge low seen on the apb side (2 apb)
+     - 3 apb + 3 mesh cycles, 33.8 ns
+
+The worst case is 37 ns, and we state 100 ns so that one figure serves all three resets with
+a margin of almost three. The counter that stretches the gated root's enable runs after
+release and adds no length. The resets may be asserted in any order and together.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``mesh_rst_n`` clears the register file (so the engine is disarmed), the scoreboard, the
+  reconstructor, the link layer and the mesh-side FIFO pointers. Through its synchronized copy
+  it also clears the trace-side pointers and ends an APB access in flight with PSLVERR. The
+  CHI control outputs fall at once, which drops both links without the deactivation
+  handshake. That is only legal together with the reset of the mesh stop and the home nodes
+  (see *Dunnart-CRE integration notes*).
+- ``trace_rst_n`` clears the trace port register and both pointer sets, so the FIFO is empty and
+  its words are lost. ``trace_ready`` stays low until both sides are out of reset and the
+  engine is armed. If a running replay lost a record, its next record fails the sequence
+  check and the replay stops with a sequence error.
+- ``apb_rst_n`` clears the APB front end and the apb side of the handshake. An access in
+  flight is lost without ``apb_pready``. The register file and the replay are untouched.
+
+The port view of each reset, and the first access after it, are in
+*Dunnart-CRE interface*.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized for 53% utilization (standard cells and macros over the core area) with
+height 1.3 times width. The macro area is exact. The standard-cell area is an estimate, which
+includes the payload fields kept in flip-flops, until the first synthesis gives the figure.
+
+=====================  ======  ================  ========
+Macro                  Count   Size (um)         um2
+=====================  ======  ================  ========
+fakeregfile_64x64      4       8.36 x 28.0       936.3
+fakeregfile_32x46      1       6.08 x 16.8       102.1
+fakeram_256x64         2       16.72 x 42.0      1,404.5
+fakeram7_64x256        2       33.25 x 46.8      3,112.2
+total                  9                         5,555.1
+=====================  ======  ================  ========
+
+The plan's estimate was 9,500 um2 of standard cells. That gives a placed area of 15,055 um2
+and a core of 15,055 / 0.53 = 28,406 um2. With the 1.3 ratio applied to the die outline and a
+core margin of 2 um on each side, the die would be 151.4 x 196.8 um around a core of
+147.4 x 192.8 um.
+
+The estimate was low. Counting the registers of each unit (about 260 bits in each scoreboard
+entry, the reconstructor's record queue and CRC state, the port registers and the buffer's
+line table) gives about 18,000 flip-flops, and after scan insertion each is an SDFHx1 of
+0.36 um2 against 0.29 um2 for DFFHQNx1. The first synthesis of the current RTL (flow variant
+``base``, its synthesis statistics and floorplan log) gives the figures below. The RTL is not
+frozen, so they will move.
+
+==========================================  ==================
+Item                                        First synthesis
+==========================================  ==================
+standard-cell instances                     81,465
+flip-flops                                  20,538
+standard-cell area before scan insertion    12,009 um2
+design area after scan insertion            19,085 um2
+die at 53% (floorplan)                      170.3 x 220.2 um
+==========================================  ==================
+
+The flow applies the 1.3 ratio to the core, so that die is 1.293 times as high as wide. To
+make the die itself 1.3 times as high as wide with a 2 um margin, the core's aspect ratio must
+be set to about 1.307. For 19,085 um2 that gives a die of about 170.0 x 221.0 um, and the pin
+arithmetic below uses these edges. At 48 entries the payload moves to a fakeregfile_64x64
+(+132 um2) and the outline is sized again.
+
+Placement
+~~~~~~~~~
+
+.. code-block:: text
+
+                     north (no signal pins)
+          +---------------------------------------------+
+          | decoder      reconstructor     | WDB 64x256 |  TXDAT
+   trace  | +--+                           | WDB 64x256 |  RXDAT
+   pins   | |FI|                           +------------+
+   west   | |FO|  controller B                          |  mesh_clk
+          | |x4|           controller A                 |
+          | +--+  scoreboard logic    payload  shadow   |  TXREQ, TXRSP
+          |       (age matrix)        32x46   256x64 x2 |  RXRSP, RXSNP
+          | regs                                        |
+          +---------------------------------------------+
+               APB pins          scan and test pins
+                            south
+
+- The FIFO column stands 10 um from the west edge, centred, which leaves a channel for the
+  trace port registers between the pins and the macros. The macros are mirrored (MY), so their
+  pins face east toward the decoder.
+- The write-data buffer is stacked in the north-east corner, 14 um from the east edge,
+  mirrored so that its pins face east. The 512-bit read path to the TXDAT registers then
+  crosses only the east channel, which also holds the CHI port registers.
+- The two shadow banks and the payload macro sit side by side along the south edge in the
+  east half, unmirrored, so their pins face west toward the scoreboard and the shadow
+  pipeline.
+- Controller A sits near the centroid of the mesh-domain registers, fed from the mesh_clk pin
+  in the middle of the east edge. The clock trunk runs on M6 and M7.
+- Controller B sits between the FIFO and the trace-domain registers near the west edge.
+- Each macro has a 4 um halo and keeps R0, MY, MX or R180, since its pins are on M4. Gaps of
+  6 um between neighbouring macros leave room to reach their pins.
+- Signals are routed on M1 to M7. M8 and M9 carry power.
+
+Pins
+~~~~
+
+The edges are 170.0 um (north and south) and 221.0 um (east and west). Pins on the east and
+west edges are on M4 and pins on the south edge on M5. Both layers have a 48 nm track pitch,
+and we place pins at two tracks (96 nm), which leaves a free track beside each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 12 12 18
+
+   * - Edge
+     - Pins
+     - Out
+     - In
+     - Length at 96 nm
+   * - east
+     - TXREQ 147 + TXRSP 65 + TXDAT 370 flit bits out, RXRSP 65 + RXDAT 370 + RXSNP 107 in,
+       18 flitpend, flitv and lcrdv, 6 link and sactive, ``mesh_clk``
+     - 594
+     - 555
+     - 110.3 um of 221.0
+   * - west
+     - ``trace_data`` 256, ``trace_valid``, ``trace_ready``, ``trace_clk``, ``trace_rst_n``
+     - 1
+     - 259
+     - 25.0 um of 221.0
+   * - south
+     - APB 88, scan and test 35, ``apb_clk``, ``scan_clk``, ``mesh_rst_n``, ``apb_rst_n``
+     - 50
+     - 77
+     - 12.2 um of 170.0
+   * - north
+     - none
+     -
+     -
+     -
+
+The east edge holds 1,149 pins in 110.3 um, so it fits on M4 alone with 111 um to spare. We
+use the room to keep each channel beside its logic rather than packing the pins:
+
+- TXDAT and RXDAT (746 pins, 71.6 um packed) spread over the north 45% of the edge (99.5
+  um), beside the write-data buffer stack, which gives a mean pitch of 133 nm.
+- TXREQ, TXRSP, RXRSP, RXSNP and the link pins (402 pins, 38.6 um packed) spread over the
+  south 45%, beside the scoreboard and shadow, at a mean pitch of 247 nm.
+- ``mesh_clk`` sits in the middle 2% between the two groups.
+- The trace pins spread over the middle 90% of the west edge, alongside the FIFO column.
+- On the south edge, APB and the resets take 5% to 45% of the width, and the scan and test
+  pins 50% to 80%.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port is registered beside its pin. The external delays count from the mean clock
+arrival at the port registers, so the insertion delay is cancelled and the internal path gets
+what is left of the period after the external delay, the setup uncertainty, the 5% derate on
+the clock paths (18 ps of 350 ps) and the spread of the port registers around their mean
+(30 ps). The internal path is then derated by 5% itself.
+
+=======================  ==========  ========  ===========  ===========  ===================
+Port group               Period      External  Uncertainty  Clock terms  Left for the path
+=======================  ==========  ========  ===========  ===========  ===================
+CHI inputs               1250 ps     560 ps    40 ps        48 ps        602 ps
+CHI outputs              1250 ps     560 ps    40 ps        48 ps        602 ps
+``trace_valid``, data    1428.6 ps   700 ps    40 ps        48 ps        641 ps
+``trace_ready``          1428.6 ps   640 ps    40 ps        48 ps        701 ps
+APB in and out           10 ns       4.5 ns    40 ps        48 ps        5.41 ns
+scan and test (shift)    10 ns       4.0 ns    40 ps        48 ps        5.91 ns
+=======================  ==========  ========  ===========  ===========  ===================
+
+An input path is pin, input buffer and wire to the register's D pin plus setup. An output
+path is clock to Q, wire and output buffer. Both are well under 600 ps when the register sits
+within about 20 um of its pin. The minimum external delay is 0 ps, so a hold check of 8 ps
+plus the register spread applies at each input, which a short input path can fail. Hold
+buffers on the CHI and trace inputs are expected.
+
+Clock tree
+----------
+
+``mesh_clk`` must reach the registers of the domain 350 ps after the pin at SS, controller
+included, to balance with the mesh stop, within 40 ps (half the skew budget). Skew in each
+domain is at most 80 ps among the registers behind the controller. ``trace_clk`` insertion
+is at most 350 ps. The controller's flip-flops sit ahead of the gate, share no path with
+the domain's registers, and are reported apart from the skew.
+
+The insertion budget below is a derived estimate for the mesh domain, to be replaced by the
+insertion and skew script's figures after clock tree synthesis.
+
+=======================================  ==========
+Segment                                  Estimate
+=======================================  ==========
+pin to controller A (about 60 um, M6)    15 ps
+ICG and clock mux                        70 ps
+trunk on M6 and M7 to the region taps    60 ps
+two buffer levels                        120 ps
+unit clock gate                          45 ps
+leaf wire                                20 ps
+total                                    330 ps
+=======================================  ==========
+
+The 20 ps left to 350 ps is taken up by delay buffers at the root if the tree comes in short.
+The arm flip-flop and the synchronizers are on the free root, which is balanced with the
+gated root, so none of them is an early sink.
+
+Power grid and IR drop
+----------------------
+
+The grid uses M1 rails doubled on M2, M5 and M6 straps at a 5.4 um pitch, sparse M7 straps
+and an M8 and M9 mesh at a 21.6 um pitch, with the block's supply pins on M9. Over the
+macros, M5 straps at a 2.16 um pitch cross the macros' M4 supply pins. Static IR drop is analysed at TT with 1.5 mW for
+each single-port macro (fakeram_256x64, fakeram7_64x256) and 2 mW for each two-port macro
+(fakeregfile_64x64, fakeregfile_32x46), 16 mW in all.
+
+The specification's limit is 3% of the supply on each rail. Drops at different levels of a
+hierarchy add, so the limit is split between this block and the grid of its parent. The
+block is flat and has no inner level to share with. We budget 2% per rail (14 mV at 0.7 V)
+for the block's grid, measured from its M9 pins, and leave 1% per rail (7 mV) for the
+parent's grid down to those pins. Sign-off checks the block against 3%, so the 2% is a
+design target of ours and the integrator's 1% is stated in *Dunnart-CRE integration notes*.
+
+Idle power and clock gating
+---------------------------
+
+Idle is the engine disarmed with all clocks running. Standard-cell idle power must be at most
+15% of full-load standard-cell power at TT, and at least 90% of the flip-flops must sit
+behind a clock gate (a root ICG or a unit ICG).
+
+In idle both gated roots are closed, so the only switching is on the free roots and in the
+apb domain. The flip-flops that are behind no gate are:
+
+- the reset synchronizers and the two-flop synchronizers of the crossings
+- the counters that stretch the resets into the gate enables
+- the CHI link-layer state machines, credit counters and the ``flitv``, ``flitpend`` and
+  ``lcrdv`` port registers
+- the idle snoop responder's control
+- the control flip-flops of the APB front end
+
+These are a few hundred of the 20,538 flip-flops of the first synthesis, well under the 10%
+allowed. Each
+wide register (flit payloads, record fields, register file) has an enable, so it gets a unit
+gate even on the free root. Leakage does not fall in idle, and with up to 28% SLVT cells it
+is likely to be the larger part of the idle figure. The idle run's activity and the workload run's
+activity give the two figures, and the ratio is checked by a script of the flow.
+
+Vt mix
+------
+
+Synthesis and timing repair may use RVT, LVT and SLVT cells, with SLVT at most 28% of the
+standard cells by count. The first synthesis (flow variant ``base``) has 19.3% SLVT, 27.9%
+LVT and 52.9% RVT cells by count, before any timing repair. The paths expected to need SLVT are the oldest-ready
+select with its age-matrix fan-in, the wake path from the RXRSP register to the retire pick,
+and the 512-bit buffer read path to the TXDAT registers.
+
+Scan
+----
+
+Sixteen chains are stitched by location after global placement, by an odb script of the
+flow. Chains do not mix domains, so the mesh domain takes 14 chains of balanced length,
+the trace domain one and the apb domain one. In the first synthesis (flow variant ``base``)
+the mesh chains hold 1,439 or 1,440 flip-flops, the trace chain 293 and the apb chain 67, so
+a pattern shifts in 14.4 us at 100 MHz. No chain ends on a synchronizer's
+first stage.
+
+Not scanned:
+
+- the controllers' flip-flops, which must keep running on the PLL clock to make the
+  capture pulses
+- the reset synchronizers and the other flip-flops with an asynchronous reset, because ASAP7
+  has no scan flip-flop with a reset pin
+- the SRAM macros, which are black boxes to the patterns. Their inputs are observed and their
+  outputs controlled through the scanned registers around them.
+
+Protocol model checking
+-----------------------
+
+The replay protocol and the scoreboard and shadow pipeline are model-checked in Murphi with
+rumur before the scoreboard RTL is written. ``make model`` builds each model with
+``cc -O2 -mcx16`` and runs it with a five-minute limit, outside CI. A run fails on any error,
+uncovered cover, missing tool or time-out. One run with rumur 2025.02.02 gave:
+
+=======================  ===========  ==========  ==================
+Model                    States       Run time    Result
+=======================  ===========  ==========  ==================
+``cre_messages.m``       4,203,208    119 s       no error found
+``cre_pipeline.m``       256,406      17 s        no error found
+=======================  ===========  ==========  ==================
+
+Message model
+~~~~~~~~~~~~~
+
+The message model replays every legal log of three requests (ReadShared, ReadUnique,
+WriteUniqueFull) from two requesters with separate node IDs over two lines, with one or two
+scoreboard entries. Two kinds of invalid log are added, one with a snoop-response record one
+place late and one with the record missing. The home node has an exact snoop filter,
+serializes each line, may send DBIDResp and Comp in either order, and retries one request per
+run, with RetryAck and PCrdGrant in either order. The network does not order messages. A
+message that an entry or the home node does not expect is an error.
+
+It checks that at most one requester holds a line unique, that every holder has the last
+written data and every read the logged CRC, that requests to one line reach the home node in
+log order, that snoops are answered in log order, that a valid log never diverges and ends
+with the shadow equal to the home node's view, that every log ends, and that a TxnID is not
+reused while a response for it is in flight.
+
+It leaves out dirty lines, WriteBack, Evict, SnpRespData and the write-data buffer, more than
+one retry, link credits, the disarm drain, snoops from agents outside the engine, and the
+oldest-ready order (any ready entry may be granted, which covers more orders). The snoop wait
+runs out only when nothing else can move, so a wait that expires while the home node is still
+working is not modelled.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model runs the scoreboard and shadow pipeline one mesh edge at a time, with three
+entries, two slots in one bank so that every access can collide, every log of five requests
+over the two slots, entry reuse, and at most one snoop update provoked by one of the
+requests. It checks that every valid entry's copy equals the shadow word in every state, that
+retires and snoop updates merge from the previous writer's word in log order, that a grant is
+one-hot, oldest ready, never repeated and only made when the shadow holds the pre-state and
+older requests on the slot have retired, and that every log completes. It leaves out the
+second bank, two completions in one cycle, TXREQ backpressure and snoop updates that no
+request in the scoreboard provoked.
+
+Decisions
+~~~~~~~~~
+
+Building the models settled these points, which the RTL follows:
+
+- The snoop update is handed to the shadow before the answer goes to the port, and no retire
+  is picked while a snoop update is between its read and its write. The snoop merge then
+  needs no bypass.
+- Ready is cleared in the cycle of a write to the entry's slot. The modelled logs never need
+  it, but a snoop that no engine request provoked can change the slot of a ready entry.
+- The decoder still reads past one held request. With the log rule a valid log does not need
+  it, but late records diverge less often with it.
+- The pre-state check never holds back a request that the dependency check has released on a
+  valid log. It guards against logs that the model does not generate.
+- The home node matches CompAck and write data by its DBID, so the engine frees the TxnID
+  once it has sent them.
+- A home node must not make WriteUniqueFull data visible before its snoops are done.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample below was found while building the models or by removing one part of the
+design, and each is to become a directed testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 22 40
+
+   * - #
+     - Part removed or wrong
+     - Failure
+     - Directed test
+   * - 1
+     - mask of the retiring entry on a new entry's dependency row
+     - deadlock
+     - request B on slot 17 allocated while A's retire on slot 17 is in the write register,
+       and at one to three edges either side. B must be ready within four cycles.
+   * - 2
+     - allocation bypass from the write register
+     - copy filled without read data
+     - as 1, and B's copy must hold A's post-state
+   * - 3
+     - fill priority of a write that the read missed
+     - copy differs from the shadow, B never ready
+     - A completes on the edge at which B is offered, and B must be granted
+   * - 4
+     - retire bypass from the write register
+     - retire merged from a stale word
+     - ReadShared by requester 1 of a line that requester 0 holds unique, with the snoop
+       write in the write register when the retire is picked. The shadow must end SC with
+       both sharers.
+   * - 5
+     - hold of retires during a snoop update
+     - retire merged from a stale word
+     - as 4 with CompData one edge earlier
+   * - 6
+     - grant term in the ready equation
+     - entry granted twice
+     - one ready request must give exactly one TXREQ flit
+   * - 7
+     - retire of WriteUniqueFull on DBIDResp without Comp
+     - TxnID reused while Comp is in flight
+     - WriteUniqueFull with DBIDResp first and Comp later, a read allocated to the same TxnID
+       between them, then the other order
+   * - 8
+     - dependency check in the release rule
+     - request sent out of log order
+     - WriteUniqueFull then ReadShared by one requester to one line with two entries. The
+       read's TXREQ must follow the write's retire.
+   * - 9
+     - CompAck matched by TxnID (model fault)
+     - TxnID reused while CompAck is in flight
+     - ReadShared and CompAck, then a new request on the same TxnID before the home node has
+       taken the CompAck
+   * - 10
+     - home node writing WriteUniqueFull data before its snoop is answered (model fault)
+     - holder's data differs
+     - WriteUniqueFull by requester 1 while requester 0 holds the line, DBIDResp before the
+       snoop. Requester 0's next read must return the new data.
+   * - 11
+     - snoop-response record late or missing (invalid logs)
+     - snoop wait runs out
+     - late and unlogged snoops set divergence and are answered from the shadow without a
+       hang
+
+Verification plan
+-----------------
+
+- A Python reference model (``model/cre_ref.py``) is written from this specification ahead
+  of the RTL. It produces the expected CHI flits, snoop answers and register values for a log.
+- The self-checking testbench is written from this specification by someone other than the
+  RTL's author. Its runs are listed in *Dunnart-CRE design review* against the faults that
+  they cover.
+- The workload run replays a conflict-free, read-only log with a 40-cycle round trip,
+  measures ``replay_cycles_per_request`` and gives the activity for power. The idle run gives
+  the idle activity.
+- Each Murphi counterexample becomes a directed testbench run. The snoops run holds
+  counterexample 11, and the race and writes runs hold cases close to 1 to 3, 7 and 8. The
+  others are not yet tied to a run.
+- Scripts of the project cover the scan shift through all chains, a four-state reset simulation
+  with Icarus in which no control output is unknown after reset, the controller netlist
+  simulation (exactly two pulses per capture at 800 and 700 MHz, none in the other domain, a
+  clean shift through all chains), idle power, the SLVT share, the clock-gating share,
+  insertion delay and skew.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The freeze is declared at a later milestone, and the outline
+joins the locked limits at that point.
