@@ -37,7 +37,7 @@ EXP_REQ = [
     ("kind", 8), ("seq", 32), ("requester", 8), ("line", 48), ("prev_req", 16),
     ("prev_snp", 16), ("latency", 16), ("mode", 8), ("gap", 8), ("comp_resp", 8),
     ("dat_resp", 8), ("flags", 16), ("pcrd_type", 8), ("data_word", 16),
-    ("segment", 8), ("flit", 152), ("zero", 136),
+    ("segment", 8), ("flit", 152), ("hold", 8), ("zero", 128),
 ]
 
 EXP_SNP = [
@@ -74,16 +74,21 @@ F_COMP_ACK = 1 << 6
 F_DATALESS = 1 << 7
 F_COPYBACK = 1 << 8
 F_PASS_DIRTY = 1 << 9
+F_HOLD = 1 << 10
+F_BLOCKED = 1 << 11
 
 # Snoop flags
 S_UNLOGGED = 1 << 0
 S_IDLE = 1 << 1
 S_TRIGGERED = 1 << 2
+S_DRAIN = 1 << 3
 
 # Segment flags
 G_CHECK_COUNTS = 1 << 0
 G_CHECK_ERR_SEQ = 1 << 1
 G_INCOMPLETE = 1 << 2
+G_LOG_ORDER = 1 << 3
+G_DRAIN_DIVERGENCE = 1 << 4
 
 # STATUS bits
 ST_ARMED = 1 << 0
@@ -104,16 +109,25 @@ I, SC, SD, UC, UD = 0, 1, 2, 3, 4
 STATE_NAMES = {I: "I", SC: "SC", SD: "SD", UC: "UC", UD: "UD"}
 
 READSHARED, READCLEAN, READONCE, READNOSNP = 0x01, 0x02, 0x03, 0x04
-READUNIQUE, EVICT = 0x07, 0x0D
+READUNIQUE, READNOTSHAREDDIRTY = 0x07, 0x26
+CLEANUNIQUE, MAKEUNIQUE, EVICT = 0x0B, 0x0C, 0x0D
 WRITENOSNPFULL, WRITEUNIQUEFULL, WRITEBACKFULL = 0x1D, 0x19, 0x1B
+WRITECLEANFULL, WRITEEVICTFULL = 0x17, 0x15
 
-SNPSHARED, SNPUNIQUE = 0x01, 0x07
+READS = (READSHARED, READCLEAN, READONCE, READNOSNP, READUNIQUE, READNOTSHAREDDIRTY)
+DIRTY_READS = (READSHARED, READUNIQUE, READNOTSHAREDDIRTY)
+COPYBACKS = (WRITEBACKFULL, WRITECLEANFULL, WRITEEVICTFULL)
+DATALESS = (CLEANUNIQUE, MAKEUNIQUE, EVICT)
+
+SNPSHARED, SNPNOTSHAREDDIRTY, SNPUNIQUE = 0x01, 0x04, 0x07
+SNPCLEANINVALID, SNPMAKEINVALID = 0x09, 0x0A
 
 RESP_I, RESP_SC, RESP_UC, RESP_SD = 0, 1, 2, 3
 RESP_I_PD, RESP_SC_PD, RESP_UD_PD, RESP_SD_PD = 4, 5, 6, 7
 
 MEM_ATTR_WB = 0b1101
 LINE_BYTES = 64
+WDB_LINES = 64
 
 
 def pack(layout, **values):
@@ -247,18 +261,25 @@ class Capture:
     def home_of(self, line):
         return 0x04 + (line & 3)
 
+    def ns_of(self, line):
+        return (line >> 5) & 1
+
     # Snoops the home sends before it completes a request
     def snoop(self, victim, line, opcode, delay):
         holders = self.holders.setdefault(line, {})
         state = holders.get(victim, I)
         with_data = 0
-        if opcode == SNPSHARED:
+        if opcode in (SNPSHARED, SNPNOTSHAREDDIRTY):
             if state in (UD, SD):
                 resp, with_data, new = RESP_SC_PD, 1, SC
             elif state == UC:
                 resp, new = RESP_SC, SC
             else:
                 resp, new = RESP_SC if state == SC else RESP_I, state
+        elif opcode == SNPMAKEINVALID:
+            # The dirty data is dropped, because the requester will write the whole line
+            resp, new = RESP_I, I
+            self.dirty.pop(line, None)
         else:
             if state in (UD, SD):
                 resp, with_data, new = RESP_I_PD, 1, I
@@ -287,13 +308,14 @@ class Capture:
         read_data = None
         has_data = 0
 
-        if opcode in (READSHARED, READCLEAN):
+        if opcode in (READSHARED, READCLEAN, READNOTSHAREDDIRTY):
             assert own == I
             for victim in sorted(holders):
                 if victim != requester and holders[victim] in (UC, UD, SD):
-                    snoops.append(self.snoop(victim, line, SNPSHARED, snoop_delay))
+                    kind = SNPNOTSHAREDDIRTY if opcode == READNOTSHAREDDIRTY else SNPSHARED
+                    snoops.append(self.snoop(victim, line, kind, snoop_delay))
             alone = not any(state != I for victim, state in holders.items() if victim != requester)
-            if pass_dirty and alone and opcode == READSHARED:
+            if pass_dirty and alone and opcode in (READSHARED, READNOTSHAREDDIRTY):
                 comp_resp, own = RESP_UD_PD, UD
             elif alone:
                 comp_resp, own = RESP_UC, UC
@@ -323,6 +345,31 @@ class Capture:
             dat_resp = RESP_UD_PD if own == UD else RESP_SD_PD
             own = I
             has_data = 1
+        elif opcode == WRITECLEANFULL:
+            assert own in (UD, SD)
+            data = self.dirty.pop(line)
+            dat_resp = RESP_UD_PD if own == UD else RESP_SD_PD
+            own = UC if own == UD else SC
+            has_data = 1
+        elif opcode == WRITEEVICTFULL:
+            assert own == UC
+            data = self.memory(line)
+            dat_resp = RESP_UC
+            own = I
+            has_data = 1
+        elif opcode == CLEANUNIQUE:
+            assert own in (I, SC)
+            for victim in sorted(holders):
+                if victim != requester and holders[victim] != I:
+                    snoops.append(self.snoop(victim, line, SNPCLEANINVALID, snoop_delay))
+            comp_resp, own = RESP_UC, UC
+        elif opcode == MAKEUNIQUE:
+            for victim in sorted(holders):
+                if victim != requester and holders[victim] != I:
+                    snoops.append(self.snoop(victim, line, SNPMAKEINVALID, snoop_delay))
+            comp_resp, own = RESP_UC, UD
+            # The store that follows lives only in the requester until a write-back logs it
+            self.dirty[line] = line_data(line, 0x3C3C0000 + self.seq)
         elif opcode == EVICT:
             assert own in (UC, SC)
             own = I
@@ -330,7 +377,7 @@ class Capture:
             raise ValueError(f"opcode {opcode:#x} is not modelled")
 
         # Data the home returns, after any snoop has written back
-        if opcode in (READSHARED, READCLEAN, READUNIQUE, READONCE, READNOSNP):
+        if opcode in READS:
             if comp_resp == RESP_UD_PD:
                 read_data = dirty_data(line, self.seq + (1 if has_data else 0))
                 self.dirty[line] = read_data
@@ -355,23 +402,24 @@ class Capture:
         post = aggregate(holders)
 
         seq = self.next_seq()
-        if opcode in (READSHARED, READCLEAN, READUNIQUE, READONCE, READNOSNP):
+        if opcode in READS:
             crc = crc32(read_data)
         else:
             crc = 0
         if mpam is None:
             mpam = (0x40 + requester * 0x21 + slot) & 0x7FF
         coherent = opcode not in (READNOSNP, WRITENOSNPFULL)
-        comp_ack = 1 if opcode in (READSHARED, READCLEAN, READUNIQUE) else 0
+        comp_ack = 1 if opcode in (READSHARED, READCLEAN, READUNIQUE, READNOTSHAREDDIRTY,
+                                   CLEANUNIQUE, MAKEUNIQUE) else 0
         self.words.append(pack(
             REQ_RECORD, kind=REC_REQ, seq=seq, requester=requester, slot=slot, line=line,
             opcode=opcode, mem_attr=MEM_ATTR_WB, tgt_id=self.home_of(line), size=6, order=0,
             snp_attr=1 if coherent else 0, likely_shared=likely_shared, excl=0,
-            exp_comp_ack=comp_ack, ns=0, mpam=mpam, pre_state=pre, post_state=post, crc=crc,
+            exp_comp_ack=comp_ack, ns=self.ns_of(line), mpam=mpam, pre_state=pre, post_state=post, crc=crc,
             has_data=has_data))
         self.scripts[(self.segment, seq)] = dict(latency=latency, mode=mode, gap=gap, comp_resp=comp_resp,
                                  dat_resp=dat_resp, retry=retry, grant_first=grant_first,
-                                 pcrd_type=pcrd_type, corrupt=corrupt,
+                                 pcrd_type=pcrd_type, corrupt=corrupt, hold=own,
                                  pass_dirty=comp_resp in (RESP_UD_PD, RESP_SD_PD))
 
         for snoop in snoops:
@@ -384,9 +432,16 @@ class Capture:
             self.snoop_scripts[(self.segment, snoop_seq)] = dict(delay=snoop["delay"], provoke=seq)
         return seq
 
-    def triggered_snoop(self, line, opcode=SNPSHARED, idle=False):
+    def triggered_snoop(self, line, opcode=SNPSHARED, idle=False, drain=False):
         # A snoop that no record asks for, sent when the test sequence says
-        self.extra_snoops.append(dict(segment=self.segment, line=line, opcode=opcode, idle=idle))
+        self.extra_snoops.append(dict(segment=self.segment, line=line, opcode=opcode, idle=idle,
+                                      drain=drain))
+        if drain:
+            # Answered from the shadow during the drain, which takes the line from its holder
+            holders = self.holders.get(line, {})
+            if any(state in (UD, SD) for state in holders.values()):
+                self.mem[line] = self.dirty.pop(line)
+            self.holders[line] = {}
 
     def close_segment(self, **options):
         self.segments.append(dict(segment=self.segment, start=self.segment_start,
@@ -418,6 +473,7 @@ def replay(capture):
         if options.get("fresh", True):
             expected_seq = None
             shadow = {}
+            dirty_slots = set()
             counts = dict(req=0, retire=0, crc=0)
             err_seq = None
             status = 0
@@ -467,12 +523,25 @@ def replay(capture):
                     header, data_word = previous_data
                     assert header["slot"] == record["slot"] and header["seq"] == seq - 1
                     flags |= F_HAS_DATA | F_WRITE
-                if opcode in (WRITEBACKFULL,):
-                    flags |= F_COPYBACK
-                if opcode in (READSHARED, READCLEAN, READONCE, READNOSNP, READUNIQUE):
+                if opcode in COPYBACKS:
+                    flags |= F_COPYBACK | F_HOLD
+                if opcode in READS:
                     flags |= F_READ_DATA
-                if opcode == EVICT:
-                    flags |= F_DATALESS
+                if opcode in DATALESS:
+                    flags |= F_DATALESS | F_HOLD
+
+                # Buffer lines: one per slot with dirty data, one for this reservation and
+                # the one that sits in the decoder's own offer
+                if opcode in DIRTY_READS and len(dirty_slots) + 2 > WDB_LINES:
+                    flags |= F_BLOCKED
+                    status |= ST_CAPACITY_ERROR
+                    if err_seq is None:
+                        err_seq = seq
+                    stopped = True
+                if script["pass_dirty"] and opcode in DIRTY_READS:
+                    dirty_slots.add(record["slot"])
+                if opcode in COPYBACKS:
+                    dirty_slots.discard(record["slot"])
                 if record["exp_comp_ack"]:
                     flags |= F_COMP_ACK
                 if script["retry"]:
@@ -489,7 +558,9 @@ def replay(capture):
                     latency=script["latency"], mode=script["mode"], gap=script["gap"],
                     comp_resp=script["comp_resp"], dat_resp=script["dat_resp"], flags=flags,
                     pcrd_type=script["pcrd_type"], data_word=data_word,
-                    segment=segment["segment"], flit=flit))
+                    segment=segment["segment"], flit=flit, hold=script["hold"]))
+                if stopped:
+                    break
                 line_last_req[line] = len(requests) - 1
                 counts["req"] += 1
                 counts["retire"] += 1
@@ -498,7 +569,11 @@ def replay(capture):
                     counts["crc"] += 1
                     if err_seq is None:
                         err_seq = seq
-                shadow[line] = (record["post_state"], record["requester"])
+                state, holding = shadow.get(line, (I, 0))
+                holding &= ~(1 << record["requester"])
+                if record["post_state"] != I:
+                    holding |= 1 << record["requester"]
+                shadow[line] = (record["post_state"], holding)
                 index += 1
                 continue
             record = unpack(SNP_RECORD, word)
@@ -513,26 +588,39 @@ def replay(capture):
                 src_id=node_base + record["requester"], flags=0,
                 home=capture.home_of(line), segment=segment["segment"]))
             line_last_snp[line] = len(snoops) - 1
-            shadow[line] = (record["post_state"], record["requester"])
+            shadow[line] = (record["post_state"], record["post_sharers"])
+            if record["with_data"]:
+                dirty_slots.discard(record["slot"])
             index += 1
 
         for extra in capture.extra_snoops:
             if extra["segment"] != segment["segment"]:
                 continue
             flags = S_TRIGGERED
-            state = shadow.get(extra["line"], (I, 0))[0]
-            if extra["idle"]:
+            state, holding = shadow.get(extra["line"], (I, 0))
+            with_data, resp, source = 0, RESP_I, node_base
+            if extra["drain"]:
+                # Answered from the shadow, from the lowest holder, with the dirty line if any
+                flags |= S_DRAIN
+                if holding:
+                    source = node_base + (holding & -holding).bit_length() - 1
+                if state in (UD, SD):
+                    with_data, resp = 1, RESP_I_PD
+                shadow[extra["line"]] = (I, 0)
+            elif extra["idle"]:
                 flags |= S_IDLE
             else:
                 flags |= S_UNLOGGED
                 status |= ST_DIVERGENCE
-            assert state == I, "triggered snoops go to lines that the engine does not hold"
+            if not extra["drain"]:
+                assert state == I, "triggered snoops go to lines that the engine does not hold"
             snoops.append(dict(kind=EXP_KIND_SNP, seq=0, requester=0, line=extra["line"],
-                               provoke=NONE, delay=0, snp_opcode=extra["opcode"], with_data=0,
-                               resp=RESP_I, src_id=node_base, flags=flags,
+                               provoke=NONE, delay=0, snp_opcode=extra["opcode"],
+                               with_data=with_data, resp=resp, src_id=source, flags=flags,
                                home=capture.home_of(extra["line"]), segment=segment["segment"]))
 
         armed = options.get("armed", True)
+        status |= options.get("status_extra", 0)
         if done and not stopped:
             status |= ST_DONE
         if armed and options.get("disarm_at_end", False) is False:
@@ -545,6 +633,10 @@ def replay(capture):
             flags |= G_CHECK_ERR_SEQ
         if options.get("incomplete", False):
             flags |= G_INCOMPLETE
+        if options.get("log_order", False):
+            flags |= G_LOG_ORDER
+        if options.get("drain_divergence", False):
+            flags |= G_DRAIN_DIVERGENCE
         segments.append(dict(
             kind=EXP_KIND_SEG, segment=segment["segment"], log_start=segment["start"],
             log_end=segment["end"], node_base=node_base,
@@ -611,8 +703,9 @@ def race():
     capture.request(0, z_line, READSHARED, latency=20)
     capture.request(4, z_line, READSHARED, latency=20, snoop_delay=1)
     capture.request(7, z_line, READUNIQUE, latency=20, snoop_delay=3)
-    for number in range(8):
-        capture.request(number, next(filler), READSHARED, latency=35)
+    early = [next(filler) for number in range(8)]
+    for number, line in enumerate(early):
+        capture.request(number, line, READSHARED, latency=35)
 
     # Same-slot pairs, the second sent at a sweep of offsets from the first one's retire
     pairs = fresh_lines(rng, 16, used)
@@ -621,6 +714,33 @@ def race():
         capture.nop(1)
         capture.gate(wait_sent=len(capture.scripts), delay=4 + number)
         capture.request(1, line, READONCE, latency=20)
+
+    # Lines held clean by one requester each
+    held = fresh_lines(rng, 40, used)
+    for number, line in enumerate(held):
+        capture.request(number % 8, line, READCLEAN, latency=20)
+
+    # Full scoreboard of requests that each wait for their snoops, whose records follow them
+    for number, line in enumerate(held):
+        capture.request((number + 4) % 8, line, READUNIQUE, latency=40, snoop_delay=200)
+
+    # Reads of held lines from the shadow, unique and then shared, between reads of fresh lines
+    spare = iter(fresh_lines(rng, 24, used))
+    for number, line in enumerate(held[:16]):
+        capture.request((number + 6) % 8, line, READSHARED if number % 2 else READCLEAN,
+                        latency=30, snoop_delay=2)
+        capture.request(number % 8, next(spare), READONCE, latency=12)
+    for number, line in enumerate(held[:8]):
+        capture.request((number + 1) % 8, line, READCLEAN, latency=30)
+        capture.request(number % 8, next(spare), READONCE, latency=12)
+
+    # Two reads of each line held since long before, the second waiting for the first
+    later = iter(fresh_lines(rng, 32, used))
+    for number, line in enumerate(early + held[32:40]):
+        capture.request((number + 1) % 8, line, READCLEAN, latency=25, snoop_delay=3)
+        capture.request(number % 8, next(later), READONCE, latency=8)
+        capture.request((number + 2) % 8, line, READCLEAN, latency=25)
+        capture.request(number % 8, next(later), READONCE, latency=8)
     capture.end()
     capture.close_segment()
     return capture
@@ -657,6 +777,46 @@ def writes():
                         latency=2, mode=number % 3, gap=3)
     for number, line in enumerate(burst[:8]):
         capture.request(number % 8, line, READONCE, latency=15)
+
+    # CleanUnique from SC, then WriteEvictFull of the clean unique line
+    clean_line, make_line, write_clean_line, owner_line, fresh_line = fresh_lines(rng, 5, used)
+    capture.request(1, clean_line, READSHARED, latency=20)
+    capture.request(2, clean_line, READSHARED, latency=20, snoop_delay=2)
+    capture.request(1, clean_line, CLEANUNIQUE, latency=10, snoop_delay=3)
+    capture.request(1, clean_line, WRITEEVICTFULL, latency=6)
+    capture.request(2, clean_line, READONCE, latency=10)
+
+    # MakeUnique over a clean holder, then the write-back of the whole line
+    capture.request(3, make_line, READCLEAN, latency=20)
+    capture.request(4, make_line, MAKEUNIQUE, latency=12, snoop_delay=1)
+    capture.request(4, make_line, WRITEBACKFULL, latency=6)
+    capture.request(5, make_line, READONCE, latency=10)
+
+    # WriteCleanFull keeps the line clean, ReadNotSharedDirty then shares it
+    capture.request(5, write_clean_line, READUNIQUE, latency=20, pass_dirty=True)
+    capture.request(5, write_clean_line, WRITECLEANFULL, latency=8)
+    capture.request(6, write_clean_line, READNOTSHAREDDIRTY, latency=20, snoop_delay=2)
+
+    # ReadNotSharedDirty takes a dirty line from its owner, or gets dirty data alone
+    capture.request(7, owner_line, READUNIQUE, latency=20, pass_dirty=True)
+    capture.request(0, owner_line, READNOTSHAREDDIRTY, latency=20, snoop_delay=4)
+    capture.request(2, fresh_line, READNOTSHAREDDIRTY, latency=20, pass_dirty=True, mode=1)
+
+    # Copy-backs from every entry, each held long by the home
+    copies = fresh_lines(rng, 32, used)
+    for number, line in enumerate(copies):
+        capture.request(number % 8, line, READUNIQUE, latency=15, pass_dirty=number % 3 != 2)
+    for number, line in enumerate(copies):
+        opcode = (WRITEBACKFULL, WRITECLEANFULL, WRITEEVICTFULL)[number % 3]
+        capture.request(number % 8, line, opcode, latency=150)
+
+    # A line freed by the read of its write data is offered again while later writes wait
+    alone, *waiting = fresh_lines(rng, 4, used)
+    capture.request(1, alone, WRITENOSNPFULL, latency=4)
+    count = len(capture.scripts)
+    capture.gate(wait_sent=count, wait_done=count, delay=20)
+    for number, line in enumerate(waiting):
+        capture.request(2 + number, line, WRITENOSNPFULL, latency=60)
     capture.end()
     capture.close_segment()
     return capture
@@ -667,16 +827,21 @@ def retry():
     rng = random.Random(41)
     used = set()
     lines = fresh_lines(rng, 48, used)
+
+    # The first reads fill every entry and share one home, and the last eight are retried
+    # while all are in flight, so a grant can only find its own requester's entry
     for number, line in enumerate(lines[:32]):
-        retried = number % 4 == 1
-        capture.request(number % 8, line, READSHARED if number % 2 else READONCE, latency=25,
-                        retry=retried, grant_first=number == 9, pcrd_type=1 + number % 3,
+        line &= ~3
+        retried = number % 4 == 1 or number >= 24
+        capture.request(number % 8, line, READSHARED if number % 2 else READONCE, latency=80,
+                        retry=retried, grant_first=number == 9,
+                        pcrd_type=1 if number >= 24 else 1 + number % 3,
                         gap=8 + number % 17, mode=1 if number % 5 == 0 else 0)
     for number, line in enumerate(lines[32:]):
         capture.request(number % 8, line, WRITENOSNPFULL, latency=8, mode=number % 3, gap=5,
                         retry=number % 3 == 0, pcrd_type=2)
     capture.end()
-    capture.close_segment()
+    capture.close_segment(log_order=True)
     return capture
 
 
@@ -694,7 +859,39 @@ def errors():
         capture.request(number, line, READONCE, latency=30)
     capture.end()
     capture.close_segment(check_err_seq=True)
+
+    # A line shared by three requesters, given up by three Evicts in the drain
+    used = set(lines)
+    shared_line = fresh_lines(rng, 1, used)[0]
+    for requester in (1, 4, 6):
+        capture.request(requester, shared_line, READCLEAN, latency=20, snoop_delay=1)
+    capacity_segment(capture, rng, used, snooped=True)
+    capacity_segment(capture, rng, used, snooped=False)
+
+    # The drain must also give up a dirty line that has no data while every buffer line is
+    # in use
+    capacity_segment(capture, rng, used, snooped=False, unlogged_store=True)
     return capture
+
+
+def capacity_segment(capture, rng, used, snooped, unlogged_store=False):
+    if unlogged_store:
+        capture.request(3, fresh_lines(rng, 1, used)[0], MAKEUNIQUE, latency=12)
+
+    # Every read takes a buffer line for its dirty data and keeps it, so the one after the
+    # 63rd finds none free while the decoder holds the last one
+    lines = fresh_lines(rng, 64, used)
+    kinds = (READUNIQUE, READSHARED, READNOTSHAREDDIRTY)
+    for number, line in enumerate(lines):
+        capture.request(number % 8, line, kinds[number % 3], latency=30, pass_dirty=True)
+
+    # A write that is decoded but never granted, whose line only the drain's flush frees
+    capture.nop(4)
+    capture.request(2, fresh_lines(rng, 1, used)[0], WRITENOSNPFULL, latency=8)
+    capture.end()
+    if snooped:
+        capture.triggered_snoop(lines[60], SNPUNIQUE, drain=True)
+    capture.close_segment(check_err_seq=True, drain_divergence=unlogged_store)
 
 
 def snoops():
@@ -727,7 +924,12 @@ def snoops():
 def disarm():
     capture = Capture("disarm")
     rng = random.Random(71)
-    lines = fresh_lines(rng, 64, set())
+    used = set()
+    lines = fresh_lines(rng, 64, used)
+
+    # A line made dirty by a store that the log never writes back, so the drain has no data
+    # for it and sends zeros
+    capture.request(3, fresh_lines(rng, 1, used)[0], MAKEUNIQUE, latency=12)
     for number, line in enumerate(lines):
         choice = number % 4
         if choice == 0:
@@ -741,10 +943,11 @@ def disarm():
     capture.end()
     capture.close_segment(incomplete=True, check_counts=False,
                           status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS,
-                          disarm_at_end=True)
+                          disarm_at_end=True, status_extra=ST_DIVERGENCE, check_err_seq=True)
     capture.triggered_snoop(lines[0] ^ 0x1, SNPSHARED, idle=True)
     capture.close_segment(armed=False, check_counts=False,
-                          status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS)
+                          status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS,
+                          status_extra=ST_DIVERGENCE)
     return capture
 
 

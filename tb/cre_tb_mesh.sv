@@ -121,6 +121,9 @@ module cre_tb_mesh
   int segment_sends;
   logic drain_allowed;
   logic snoops_in_order;
+  int last_first_send;                        // log index of the last first send
+  int peak_snoop_wait;                        // most requests in flight at once that wait for snoops
+  logic line_ns [logic [41:0]];
 
   // LINK STATE
   int tx_credits [0:2];                       // credits the engine holds on TXREQ, TXRSP, TXDAT
@@ -291,13 +294,15 @@ module cre_tb_mesh
     last_send_cycle = -1;
     drain_total = 0;
     drain_allowed = 1'b0;
+    last_first_send = -1;
+    peak_snoop_wait = 0;
   endtask
 
   function automatic int segment_left();
     int left;
     left = 0;
     for (int k = int'(segments[segment].first_req); k < int'(segments[segment].first_req) + int'(segments[segment].req_total); k++) begin
-      if (!req_done[k]) begin
+      if (!req_done[k] && !req[k].flags[F_BLOCKED]) begin
         left++;
       end
     end
@@ -334,7 +339,7 @@ module cre_tb_mesh
     for (int k = int'(segments[segment].first_req); k < int'(segments[segment].first_req) + int'(segments[segment].req_total); k++) begin
       if (req_sent[k] && !req_done[k]) begin
         fail($sformatf("request seq %0d was sent and never completed", req[k].seq));
-      end else if (!req_sent[k] && !incomplete) begin
+      end else if (!req_sent[k] && !incomplete && !req[k].flags[F_BLOCKED]) begin
         fail($sformatf("request seq %0d (line %h opcode %h) was never sent", req[k].seq,
                        req[k].line[41:0], req_opcode[k]));
       end
@@ -372,6 +377,15 @@ module cre_tb_mesh
           count++;
         end
       end
+    end
+    return count;
+  endfunction
+
+  function automatic int snoop_waiting();
+    int count;
+    count = 0;
+    for (int k = int'(segments[segment].first_req); k < int'(segments[segment].first_req) + int'(segments[segment].req_total); k++) begin
+      if (req_sent[k] && !req_done[k] && req_snoops[k] != 0) count++;
     end
     return count;
   endfunction
@@ -542,8 +556,12 @@ module cre_tb_mesh
         end
       endcase
     end else begin
+      logic [11:0] dbid;
+      dbid = req[k].flags[F_COMP_ACK] ? take_dbid(k) : 12'd0;
+      req_dbid_value[k] = dbid;
       push(rsp_queue, base, ACT_COMP, k,
-           {305'd0, response(RSP_COMP, req_txn[k], source_of(k), home, 12'd0, 3'd0, 4'd0)});
+           {305'd0, response(RSP_COMP, req_txn[k], source_of(k), home, dbid,
+                             req[k].comp_resp[2:0], 4'd0)});
     end
   endtask
 
@@ -590,7 +608,7 @@ module cre_tb_mesh
     end else if (req[k].flags[F_WRITE]) begin
       complete = req_comp[k] && req_dbid[k] && req_beats_in[k] == 2'd2;
     end else begin
-      complete = req_comp[k];
+      complete = req_comp[k] && (!req[k].flags[F_COMP_ACK] || req_ack[k]);
     end
     if (complete) begin
       req_done[k] = 1'b1;
@@ -676,6 +694,16 @@ module cre_tb_mesh
       return;
     end
 
+    if (req[k].flags[F_BLOCKED]) begin
+      fail($sformatf("request seq %0d sent, which the replay must not grant", req[k].seq));
+    end
+    if (segments[segment].flags[G_LOG_ORDER] && k < last_first_send) begin
+      fail($sformatf("request seq %0d sent after the younger seq %0d, although both were ready",
+                     req[k].seq, req[last_first_send].seq));
+    end
+    if (k > last_first_send) last_first_send = k;
+    line_ns[line] = flit.ns;
+
     // Release order on the line
     if (req[k].prev_req != NONE && !req_done[req[k].prev_req]) begin
       fail($sformatf("request seq %0d sent before seq %0d on the same line completed", req[k].seq,
@@ -745,6 +773,10 @@ module cre_tb_mesh
       fail($sformatf("drain request on line %h: TgtID %h Size %0d SnpAttr %b MemAttr %b", line,
                      flit.tgt_id, flit.size, flit.snp_attr, flit.mem_attr));
     end
+    if (line_ns.exists(line) && flit.ns != line_ns[line]) begin
+      fail($sformatf("drain request on line %h with NS %b, the line was requested with NS %b",
+                     line, flit.ns, line_ns[line]));
+    end
     if (!holder.exists({line, requester})) begin
       fail($sformatf("drain %s on line %h by requester %0d, which does not hold it",
                      flit.opcode == REQ_EVICT ? "Evict" : "WriteBackFull", line, requester));
@@ -807,7 +839,8 @@ module cre_tb_mesh
       if (req_ack[k]) begin
         fail($sformatf("second CompAck for request seq %0d", req[k].seq));
       end
-      if (req_beats_out[k] != 2'd2 || (req[k].mode == 8'd1 && !req_resp_sep[k])) begin
+      if (req[k].flags[F_READ_DATA] ? (req_beats_out[k] != 2'd2 || (req[k].mode == 8'd1 && !req_resp_sep[k]))
+                                    : !req_comp[k]) begin
         fail($sformatf("CompAck for request seq %0d before all of its read responses", req[k].seq));
       end
       if (flit.tgt_id != req_home[k] || flit.src_id != source_of(k)) begin
@@ -824,6 +857,7 @@ module cre_tb_mesh
         fail($sformatf("SnpResp with TxnID %h that matches no snoop", flit.txn_id));
         return;
       end
+      j = claim_snoop(j);
       if (snp[j].with_data != 0) begin
         fail($sformatf("snoop seq %0d answered without data, log has SnpRespData", snp[j].seq));
       end
@@ -842,6 +876,30 @@ module cre_tb_mesh
       end
     end
     return -1;
+  endfunction
+
+  // Snoops with identical flits differ only in TxnID, so an answer may pair with any of them.
+  // The answer is taken for the oldest such logged snoop, which then takes over its TxnID.
+  function automatic int claim_snoop(int j);
+    logic [11:0] txn;
+    int cycle_sent;
+    if (snp[j].flags[S_TRIGGERED]) begin
+      return j;
+    end
+    for (int earlier = int'(segments[segment].first_snp); earlier < j; earlier++) begin
+      if (snp_sent[earlier] && !snp_answered[earlier] && snp_beats[earlier] == 2'd0 &&
+          !snp[earlier].flags[S_TRIGGERED] && snp[earlier].line == snp[j].line &&
+          snp[earlier].snp_opcode == snp[j].snp_opcode && snp[earlier].home == snp[j].home) begin
+        txn = snp_txn[earlier];
+        snp_txn[earlier] = snp_txn[j];
+        snp_txn[j] = txn;
+        cycle_sent = snp_sent_cycle[earlier];
+        snp_sent_cycle[earlier] = snp_sent_cycle[j];
+        snp_sent_cycle[j] = cycle_sent;
+        return earlier;
+      end
+    end
+    return j;
   endfunction
 
   task automatic check_snoop_answer(input int j, input logic [2:0] resp, input logic [6:0] source,
@@ -877,6 +935,9 @@ module cre_tb_mesh
     int k;
     logic [2:0] state;
     snp_answered[j] = 1'b1;
+    if (snp[j].flags[S_DRAIN]) begin
+      set_holder(snp[j].line[41:0], snp[j].src_id[2:0] - node_base[2:0], ST_I);
+    end
     if (snp[j].flags[S_TRIGGERED]) begin
       return;
     end
@@ -911,6 +972,9 @@ module cre_tb_mesh
       if (j < 0) begin
         fail($sformatf("SnpRespData with TxnID %h that matches no snoop", flit.txn_id));
         return;
+      end
+      if (snp_beats[j] == 2'd0) begin
+        j = claim_snoop(j);
       end
       if (snp[j].with_data == 0) begin
         fail($sformatf("snoop seq %0d answered with data, log has SnpResp", snp[j].seq));
@@ -1026,8 +1090,13 @@ module cre_tb_mesh
       end
       ACT_COMP: begin
         req_comp[k] = 1'b1;
-        if (req[k].flags[F_DATALESS]) begin
-          set_holder(req[k].line[41:0], req[k].requester[2:0], ST_I);
+        if (req[k].flags[F_HOLD]) begin
+          set_holder(req[k].line[41:0], req[k].requester[2:0], req[k].hold[2:0]);
+        end
+
+        // The store after MakeUnique is not in the log, so a drain can only write zeros
+        if (req[k].flags[F_DATALESS] && req[k].hold[2:0] == ST_UD) begin
+          dirty[req[k].line[41:0]] = '0;
         end
         update_done(k);
       end
@@ -1038,8 +1107,8 @@ module cre_tb_mesh
       ACT_COMP_DBID: begin
         req_comp[k] = 1'b1;
         req_dbid[k] = 1'b1;
-        if (req[k].flags[F_COPYBACK]) begin
-          set_holder(req[k].line[41:0], req[k].requester[2:0], ST_I);
+        if (req[k].flags[F_HOLD]) begin
+          set_holder(req[k].line[41:0], req[k].requester[2:0], req[k].hold[2:0]);
         end
         update_done(k);
       end
@@ -1101,6 +1170,7 @@ module cre_tb_mesh
     snp_queue.delete();
     holder.delete();
     dirty.delete();
+    line_ns.delete();
     dbid_owner.delete();
     grants.delete();
     line_head.delete();
@@ -1146,6 +1216,8 @@ module cre_tb_mesh
     retry_sends = 0;
     drain_seen = 0;
     segment_sends = 0;
+    last_first_send = -1;
+    peak_snoop_wait = 0;
     first_send_cycle = -1;
     last_send_cycle = -1;
     dbid_next = 12'h100;
@@ -1254,6 +1326,11 @@ module cre_tb_mesh
       rxdat_flitpend = rxlinkactiveack;
       rxsnp_flitpend = rxlinkactiveack;
       rxsactive = outstanding() != 0;
+      begin
+        int waiting;
+        waiting = snoop_waiting();
+        if (waiting > peak_snoop_wait) peak_snoop_wait = waiting;
+      end
     end
   end
 

@@ -4,7 +4,7 @@ package cre_tb_pkg;
   localparam int LOG_DEPTH = 1024;
   localparam int EXP_DEPTH = 1024;
   localparam int MAX_REQ = 512;
-  localparam int MAX_SNP = 64;
+  localparam int MAX_SNP = 128;
   localparam int MAX_SEGMENT = 4;
   localparam int MAX_DRAIN = 128;
   localparam logic [15:0] NONE = 16'hFFFF;
@@ -32,7 +32,8 @@ package cre_tb_pkg;
     logic [15:0] data_word;
     logic [7:0] segment;
     logic [151:0] flit;
-    logic [135:0] zero;
+    logic [7:0] hold;                         // requester's state after a dataless or copy-back request
+    logic [127:0] zero;
   } exp_req_t;
 
   typedef struct packed {
@@ -93,16 +94,21 @@ package cre_tb_pkg;
   localparam int F_DATALESS = 7;
   localparam int F_COPYBACK = 8;
   localparam int F_PASS_DIRTY = 9;
+  localparam int F_HOLD = 10;
+  localparam int F_BLOCKED = 11;
 
   // Snoop flags
   localparam int S_UNLOGGED = 0;
   localparam int S_IDLE = 1;
   localparam int S_TRIGGERED = 2;
+  localparam int S_DRAIN = 3;
 
   // Segment flags
   localparam int G_CHECK_COUNTS = 0;
   localparam int G_CHECK_ERR_SEQ = 1;
   localparam int G_INCOMPLETE = 2;
+  localparam int G_LOG_ORDER = 3;
+  localparam int G_DRAIN_DIVERGENCE = 4;
 
   // REGISTER MAP
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -120,6 +126,7 @@ package cre_tb_pkg;
   localparam int STATUS_BUSY = 1;
   localparam int STATUS_DRAINING = 2;
   localparam int STATUS_DONE = 3;
+  localparam int STATUS_CAPACITY_ERROR = 7;
 
   // LINE DATA
   // Same words as the reference model, so that logged CRCs match what the mesh returns.

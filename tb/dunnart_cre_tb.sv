@@ -261,6 +261,7 @@ module dunnart_cre_tb;
 
   // APB MASTER
   logic apb_immediate = 1'b0;
+  logic [3:0] apb_strobe = 4'hF;
 
   always @(negedge apb_rst_n) begin
     apb_psel = 1'b0;
@@ -292,7 +293,7 @@ module dunnart_cre_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
-    apb_pstrb = 4'hF;
+    apb_pstrb = write ? apb_strobe : 4'h0;
     apb_pprot = 3'b000;
     @(negedge apb_clk);
     if (!apb_rst_n) begin
@@ -539,9 +540,28 @@ module dunnart_cre_tb;
 
   task automatic disarm_and_drain(input int number);
     int waited;
+    int drained_before;
     logic [31:0] data;
+    drained_before = -1;
     u_mesh.drain_allowed = 1'b1;
     reg_write(REG_CTRL, {17'd0, u_mesh.segments[number].node_base[6:0], 8'h00});
+
+    // Snoops that reach the engine while it gives its lines up
+    for (int j = int'(u_mesh.segments[number].first_snp);
+         j < int'(u_mesh.segments[number].first_snp) + int'(u_mesh.segments[number].snp_total); j++) begin
+      if (u_mesh.snp[j].flags[S_DRAIN]) begin
+        u_mesh.trigger_snoop(j);
+        waited = 0;
+        while (!u_mesh.snp_answered[j] && waited < 2000) begin
+          mesh_cycles(1);
+          waited++;
+        end
+        if (!u_mesh.snp_answered[j]) begin
+          fail($sformatf("snoop on line %h during the drain never answered", u_mesh.snp[j].line[41:0]));
+        end
+        drained_before = u_mesh.drain_total;
+      end
+    end
     waited = 0;
     data = 32'hFFFF_FFFF;
     while (data[STATUS_ARMED] || data[STATUS_BUSY] || data[STATUS_DRAINING]) begin
@@ -554,6 +574,9 @@ module dunnart_cre_tb;
     end
     mesh_cycles(40);
     stop_stream();
+    if (drained_before >= 0 && u_mesh.drain_total <= drained_before) begin
+      fail("the drain had sent all its requests before the snoop was answered");
+    end
   endtask
 
   task automatic answer_triggered(input int number, input int limit);
@@ -613,16 +636,36 @@ module dunnart_cre_tb;
     stop_stream();
   endtask
 
+  task automatic test_race();
+    logic [31:0] data;
+    power_up();
+    replay(0, 20000);
+    reg_read(REG_CONFIG, data);
+    if (u_mesh.peak_snoop_wait < int'(data[7:0])) begin
+      fail($sformatf("at most %0d requests waited for snoops at once, the scoreboard holds %0d",
+                     u_mesh.peak_snoop_wait, data[7:0]));
+    end
+    stop_stream();
+  endtask
+
   task automatic test_retry();
     power_up();
     u_mesh.start_segment(0);
+
+    // Every entry fills and waits for a TXREQ credit, then all leave oldest first
+    u_mesh.withhold[0] = 1'b1;
     configure(0);
     start_stream(0);
-    wait_sent(6, 5000);
+    mesh_cycles(600);
+    if (u_mesh.sent_count != 0) fail("requests sent with no TXREQ credit given");
+    u_mesh.withhold[0] = 1'b0;
+
+    // Credits run out in mid-stream
+    wait_sent(20, 5000);
     u_mesh.withhold[0] = 1'b1;
     mesh_cycles(300);
     u_mesh.withhold[0] = 1'b0;
-    wait_sent(34, 5000);
+    wait_sent(38, 5000);
     u_mesh.withhold[1] = 1'b1;
     u_mesh.withhold[2] = 1'b1;
     mesh_cycles(200);
@@ -650,13 +693,19 @@ module dunnart_cre_tb;
   task automatic test_errors();
     logic [31:0] data;
     power_up();
-    replay(0, 20000);
-    disarm_and_drain(0);
-    reg_write(REG_ERR_CLEAR, 32'h1);
-    expect_reg(REG_STATUS, 32'h0, 32'h0000_00F0);
-    expect_reg(REG_ERR_SEQ, 32'h0, '1);
-    expect_reg(REG_CRC_ERR_COUNT, 32'h0, '1);
-    u_mesh.check_drained();
+    for (int number = 0; number < u_mesh.segment_total; number++) begin
+      replay(number, 20000);
+      disarm_and_drain(number);
+      expect_reg(REG_STATUS, {16'd0, u_mesh.segments[number].status_value} |
+                 (u_mesh.segments[number].flags[G_DRAIN_DIVERGENCE] ? 32'h0000_0010 : 32'h0),
+                 32'h0000_00F0);
+      u_mesh.check_segment(u_mesh.segments[number].flags[G_INCOMPLETE]);
+      u_mesh.check_drained();
+      reg_write(REG_ERR_CLEAR, 32'h1);
+      expect_reg(REG_STATUS, 32'h0, 32'h0000_00F0);
+      expect_reg(REG_ERR_SEQ, 32'h0, '1);
+      expect_reg(REG_CRC_ERR_COUNT, 32'h0, '1);
+    end
   endtask
 
   task automatic test_snoops();
@@ -739,6 +788,30 @@ module dunnart_cre_tb;
     reg_write(REG_ERR_CLEAR, 32'h1);
     expect_reg(REG_ERR_CLEAR, 32'h0, '1);
 
+    // Byte strobes
+    apb_strobe = 4'b0010;
+    reg_write(REG_CTRL, 32'hFFFF_3301);
+    expect_reg(REG_CTRL, 32'h0000_3300, '1);
+    apb_strobe = 4'b0001;
+    reg_write(REG_CTRL, 32'hFFFF_FF00);
+    expect_reg(REG_CTRL, 32'h0000_3300, '1);
+    reg_write(REG_SNP_WAIT, 32'hFFFF_5678);
+    expect_reg(REG_SNP_WAIT, 32'h0000_0478, '1);
+    apb_strobe = 4'b0010;
+    reg_write(REG_SNP_WAIT, 32'hFFFF_AB00);
+    expect_reg(REG_SNP_WAIT, 32'h0000_AB78, '1);
+    apb_strobe = 4'b1100;
+    reg_write(REG_SNP_WAIT, 32'hFFFF_FFFF);
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    expect_reg(REG_SNP_WAIT, 32'h0000_AB78, '1);
+    expect_reg(REG_CTRL, 32'h0000_3300, '1);
+    apb_strobe = 4'b0000;
+    reg_write(REG_SNP_WAIT, 32'h0000_0000);
+    expect_reg(REG_SNP_WAIT, 32'h0000_AB78, '1);
+    apb_strobe = 4'hF;
+    reg_write(REG_SNP_WAIT, 32'd1024);
+    reg_write(REG_CTRL, 32'h0000_2500);
+
     // Writes to read-only registers and unmapped addresses
     expect_slverr(1'b1, REG_STATUS);
     expect_slverr(1'b1, REG_REQ_COUNT);
@@ -760,6 +833,11 @@ module dunnart_cre_tb;
     // Counters after a short replay from node IDs 0x25 on
     replay(0, 10000);
     expect_slverr(1'b1, REG_ERR_CLEAR);
+
+    // ERR_CLEAR with byte 0 not strobed writes no 1, so it is not refused while armed
+    apb_strobe = 4'b1110;
+    reg_write(REG_ERR_CLEAR, 32'hFFFF_FFFF);
+    apb_strobe = 4'hF;
     stop_stream();
   endtask
 
@@ -811,8 +889,16 @@ module dunnart_cre_tb;
       end else if (reset_time < end_time - 30.0 && !error) begin
         fail($sformatf("APB write overlapping mesh reset at offset %0d ended without PSLVERR", offset));
       end
+
+      // A write just after the release is either refused with no effect or done
+      apb_immediate = 1'b1;
+      apb(1'b1, REG_SNP_WAIT, 32'h0000_0200 + offset, data, error, finished);
+      if (!finished) begin
+        fail($sformatf("APB write just after mesh reset at offset %0d never finished", offset));
+      end
       wait_link(400);
-      expect_reg(REG_SNP_WAIT, 32'd1024, '1);
+      expect_reg(REG_SNP_WAIT, error ? 32'd1024 : 32'h0000_0200 + offset, '1);
+      reg_write(REG_SNP_WAIT, 32'd1024);
     end
 
     // Reset while disarmed long enough for the root gate to close
@@ -951,7 +1037,7 @@ module dunnart_cre_tb;
     case (test)
       "workload": test_workload();
       "idle": test_idle();
-      "race": test_plain(20000);
+      "race": test_race();
       "writes": test_plain(20000);
       "retry": test_retry();
       "errors": test_errors();
