@@ -1,0 +1,117 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+BUILD := build/flow
+RESULTS := $(BUILD)/results/asap7/dunnart_cre/base
+LOGS := $(BUILD)/logs/asap7/dunnart_cre/base
+STAMPS := $(BUILD)/stamps
+SIGNOFF_CONFIG := signoff/dunnart_cre.toml
+FLOW_SDC := constraints/dunnart_cre_flow.sdc
+
+# The platform's own list is replaced on the command line, because the platform file
+# overwrites it. DFFHQx4 has no scan twin, so synthesis must not use it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all synth floorplan place_global place cts route finish early check timing image model bench ci signoff clean
+
+all: place
+
+# STAGE HASHES
+# A stage is rebuilt when the content of its inputs changes. Each stamp is named by the hash
+# of its inputs and of the stage before it.
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+digest = $(shell cat $(1) | sha256sum | cut -c1-16)
+SYNTH_HASH := $(call digest,design.json $(RTL) flow/config.mk flow/synth.tcl $(wildcard constraints/*.sdc))
+FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(call digest,flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl) | sha256sum | cut -c1-16)
+GLOBAL_HASH := $(shell echo $(FLOORPLAN_HASH) $(call digest,flow/scan_stitch.tcl flow/check_constraints.tcl) | sha256sum | cut -c1-16)
+PLACE_HASH := $(shell echo $(GLOBAL_HASH) $(call digest,flow/check_supply.tcl) | sha256sum | cut -c1-16)
+CTS_HASH := $(shell echo $(PLACE_HASH) $(call digest,flow/cts.tcl) | sha256sum | cut -c1-16)
+ROUTE_HASH := $(shell echo $(CTS_HASH) | sha256sum | cut -c1-16)
+FINISH_HASH := $(shell echo $(ROUTE_HASH) | sha256sum | cut -c1-16)
+
+# SYNTHESIS
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+$(STAMPS)/synth.$(SYNTH_HASH):
+	@test -n "$(RTL)" || { echo "design.json lists no RTL"; exit 1; }
+	rm -f $(STAMPS)/synth.* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_SDC) $(RESULTS)/1_synth.sdc
+	mkdir -p $(STAMPS) && touch $@
+
+# FLOORPLAN
+# Each stage reads the flow constraints as written, because the timer's own rewrite of them
+# loses the port budgets' reference to the clock tree. A constraint that matches nothing is
+# only a warning in the timer, so the log is searched.
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+$(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
+	rm -f $(STAMPS)/floorplan.*
+	$(ORFS) do-2_1_floorplan
+	cp $(FLOW_SDC) $(RESULTS)/2_1_floorplan.sdc
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	! grep -E "STA-0(349|351|354|363|366|471)\]" $(LOGS)/2_1_floorplan.log
+	touch $@
+
+# PLACEMENT
+place_global: $(STAMPS)/place_global.$(GLOBAL_HASH)
+$(STAMPS)/place_global.$(GLOBAL_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	rm -f $(STAMPS)/place_global.*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+place: $(STAMPS)/place.$(PLACE_HASH)
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/place_global.$(GLOBAL_HASH)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# CLOCK TREE, ROUTING AND VIEWS
+cts: $(STAMPS)/cts.$(CTS_HASH)
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(STAMPS)/cts.*
+	$(ORFS) do-cts
+	touch $@
+
+route: $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(STAMPS)/route.*
+	$(ORFS) do-route
+	touch $@
+
+finish: $(STAMPS)/finish.$(FINISH_HASH)
+$(STAMPS)/finish.$(FINISH_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/finish.*
+	$(ORFS) do-finish
+	touch $@
+
+# CHECKS
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+check: place
+	FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
+		openroad -exit -no_init -threads $(NUM_CORES) tools/check_floorplan.tcl
+
+timing: place
+	$(ORFS) run RUN_SCRIPT=flow/report_placed.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+image: place
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_place.odb $(BUILD)/3_place.def > $(BUILD)/write_def.tcl
+	openroad -exit -no_init $(BUILD)/write_def.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 klayout -z \
+		-rd def_file=$(BUILD)/3_place.def -rd image_file=$(BUILD)/3_place.png -r flow/layout_image.py
+
+model:
+	model/run.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# CI stops at placement to stay within its time.
+ci: bench place check early
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)

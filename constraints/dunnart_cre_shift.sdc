@@ -1,0 +1,21 @@
+source constraints/dunnart_cre_clocks.sdc
+
+# CASE ANALYSIS
+# Shift runs in test mode, so the reset synchronizers are bypassed and the muxes may take scan_clk.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high makes every scan flop load SI and opens every unit gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Each controller drives its clock mux select from test_mode and scan_en retimed on the
+# falling scan_clk edge, which case analysis cannot pass. Through the shift both are high,
+# so the mux pins are set here and only scan_clk reaches the domains.
+set clock_muxes [get_cells u_occ_*.u_mux_*.u_mux]
+set_case_analysis 1 [get_pins -of_objects $clock_muxes -filter "lib_pin_name == B2"]
+# Inverted select of the same muxes, which blocks the gated PLL clock.
+set_case_analysis 0 [get_pins -of_objects $clock_muxes -filter "lib_pin_name == A2"]
+
+# PORT CLOCKS
+# Every register runs on scan_clk, so every port counts from it, with its functional budget.
+array set port_clock {chi scan_clk trace scan_clk apb scan_clk}
+
+source constraints/dunnart_cre_budgets.sdc

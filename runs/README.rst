@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow on the full design (``dunnart_cre``, ``SB_ENTRIES`` = 32) at the
+slow corner, with scan flops, clock gates, 5% derates and 40 ps of setup uncertainty. Slacks are
+in ps with ideal clocks until the tree is built. Area is standard cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - place-1
+     - global placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0.63
+     - n/a
+     - n/a
+     - `place_scan_enable.rst`_
+   * - place-2
+     - global placement, failed
+     - n/a
+     - n/a
+     - n/a
+     - 0.63
+     - n/a
+     - n/a
+     - `place_scan_enable.rst`_
+   * - place-3
+     - detailed placement
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - n/a
+     - not kept
+     - `place_scan_enable.rst`_
+   * - place-4
+     - detailed placement
+     - +11
+     - 0
+     - -8
+     - 0.100
+     - n/a
+     - 19,295
+     - `place_first.rst`_
+
+.. _place_scan_enable.rst: place_scan_enable.rst
+.. _place_first.rst: place_first.rst
