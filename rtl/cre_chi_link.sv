@@ -6,6 +6,7 @@ module cre_chi_link (
   // TRANSMIT LINK
   input  logic tx_want,
   output logic tx_run,
+  output logic tx_run_next,                   // tx_run one cycle ahead, outside reset
   output logic tx_deactivate,
   output logic tx_active,                     // any state but STOP
 
@@ -17,7 +18,8 @@ module cre_chi_link (
   output logic chi_txlinkactivereq,
   input  logic chi_txlinkactiveack,
   input  logic chi_rxlinkactivereq,
-  output logic chi_rxlinkactiveack
+  output logic chi_rxlinkactiveack,
+  input  logic chi_rxsactive
 );
 
   // PORT REGISTERS
@@ -25,14 +27,17 @@ module cre_chi_link (
   logic tx_ack_q;
   logic rx_req_q;
   logic rx_ack_q;
+  logic rx_sactive_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_ack_q <= 1'b0;
       rx_req_q <= 1'b0;
+      rx_sactive_q <= 1'b0;
     end else begin
       tx_ack_q <= chi_txlinkactiveack;
       rx_req_q <= chi_rxlinkactivereq;
+      rx_sactive_q <= chi_rxsactive;
     end
   end
 
@@ -46,17 +51,31 @@ module cre_chi_link (
 
   // The request is raised only from STOP and dropped only from RUN, so ACTIVATE and
   // DEACTIVATE always run to completion as the link protocol requires.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tx_req_q <= 1'b0;
-    end else if (tx_stop && tx_want) begin
-      tx_req_q <= 1'b1;
+  logic tx_req_d;
+
+  always_comb begin
+    tx_req_d = tx_req_q;
+    if (tx_stop && tx_want) begin
+      tx_req_d = 1'b1;
     end else if (tx_run && !tx_want) begin
-      tx_req_q <= 1'b0;
+      tx_req_d = 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_req_q <= 1'b0;
+    end else begin
+      tx_req_q <= tx_req_d;
+    end
+  end
+
+  assign tx_run_next = tx_req_d && chi_txlinkactiveack;
+
   // RECEIVE STATE
+  // While the mesh shows protocol activity on RXSACTIVE, the acknowledge is held in
+  // DEACTIVATE and the receive link does not reach STOP. Only the free root sees this, so it
+  // never keeps the engine clock running.
   assign rx_run = rx_req_q && rx_ack_q;
 
   always_ff @(posedge clk) begin
@@ -64,13 +83,13 @@ module cre_chi_link (
       rx_ack_q <= 1'b0;
     end else if (rx_req_q && !rx_ack_q) begin
       rx_ack_q <= 1'b1;
-    end else if (!rx_req_q && rx_ack_q && rx_credits_clear) begin
+    end else if (!rx_req_q && rx_ack_q && rx_credits_clear && !rx_sactive_q) begin
       rx_ack_q <= 1'b0;
     end
   end
 
   // OUTPUTS
-  assign chi_txlinkactivereq = tx_req_q && rst_n;
-  assign chi_rxlinkactiveack = rx_ack_q && rst_n;
+  assign chi_txlinkactivereq = tx_req_q;
+  assign chi_rxlinkactiveack = rx_ack_q;
 
 endmodule

@@ -7,10 +7,12 @@ module cre_chi_port
   input  logic                        clk_free,
   input  logic                        clk_gated,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
 
   // CONTROL
   input  logic [NODE_W-1:0]           node_base,
   input  logic                        idle_mode,
+  input  logic                        idle_mode_next,       // idle_mode one cycle ahead
   input  logic                        link_run,
   input  logic                        snoop_busy,
   output logic                        tx_link_up,
@@ -48,6 +50,7 @@ module cre_chi_port
   input  logic                        chi_rxlinkactivereq,
   output logic                        chi_rxlinkactiveack,
   output logic                        chi_txsactive,
+  input  logic                        chi_rxsactive,
 
   // SCOREBOARD
   input  logic                        txreq_valid,
@@ -66,7 +69,6 @@ module cre_chi_port
   input  logic [SLOT_W-1:0]           rsv_slot,
   input  logic [REQR_W-1:0]           rsv_owner,
   output logic                        rsv_ok,
-  output logic [WDB_LINE_W-1:0]       rsv_line,
   input  logic                        rsv_done_valid,
   input  logic [TXN_W-1:0]            rsv_done_txnid,
   input  logic                        dirty_release_valid,
@@ -113,19 +115,23 @@ module cre_chi_port
   // ENGINE CLOCK STATE
   // Units on the gated root keep their last outputs while that root is stopped. Their
   // handshakes are ignored until idle_mode has been low for two cycles, which covers the
-  // clock gate opening.
-  logic [1:0] idle_history_q;
+  // clock gate opening. engine_on is registered from idle_mode_next, because it qualifies
+  // every handshake with the gated units and so starts paths that reach the FIFO macros.
+  logic idle_last_q;
   logic engine_on;
+  logic engine_on_next;
+
+  assign engine_on_next = !idle_mode_next && !idle_mode && !idle_last_q;
 
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
-      idle_history_q <= 2'b11;
+      idle_last_q <= 1'b1;
+      engine_on <= 1'b0;
     end else begin
-      idle_history_q <= {idle_history_q[0], idle_mode};
+      idle_last_q <= idle_mode;
+      engine_on <= engine_on_next;
     end
   end
-
-  assign engine_on = !idle_mode && (idle_history_q == 2'b00);
 
   // RECEIVE PORT REGISTERS
   logic rxrsp_flitv_q;
@@ -211,6 +217,7 @@ module cre_chi_port
   // LINK STATE
   logic tx_want;
   logic tx_run;
+  logic tx_run_next;
   logic tx_deactivate;
   logic tx_active;
   logic rx_run;
@@ -218,11 +225,13 @@ module cre_chi_port
   logic engine_work;
   logic wdb_busy;
   logic beat_valid;
+  logic txlinkactivereq;
+  logic rxlinkactiveack;
 
   assign engine_work = engine_on
                     && (txreq_valid || sb_rsp_valid || rc_rsp_valid || sb_dat_valid || rc_dat_valid || wdb_busy || snoop_busy);
-  // RXSACTIVE does not hold the link up, so a mesh that keeps it high cannot keep the engine
-  // clock running. A snoop brings the link back when it arrives.
+  // RXSACTIVE keeps only the receive link out of STOP. It does not hold the transmit link up,
+  // so a mesh that keeps it high cannot keep the engine clock running.
   assign tx_want = link_run || snp_pending || engine_work;
 
   cre_chi_link u_link (
@@ -230,14 +239,16 @@ module cre_chi_port
     .rst_n               (rst_n),
     .tx_want             (tx_want),
     .tx_run              (tx_run),
+    .tx_run_next         (tx_run_next),
     .tx_deactivate       (tx_deactivate),
     .tx_active           (tx_active),
     .rx_credits_clear    (rx_credits_clear),
     .rx_run              (rx_run),
-    .chi_txlinkactivereq (chi_txlinkactivereq),
+    .chi_txlinkactivereq (txlinkactivereq),
     .chi_txlinkactiveack (chi_txlinkactiveack),
     .chi_rxlinkactivereq (chi_rxlinkactivereq),
-    .chi_rxlinkactiveack (chi_rxlinkactiveack)
+    .chi_rxlinkactiveack (rxlinkactiveack),
+    .chi_rxsactive       (chi_rxsactive)
   );
 
   assign tx_link_up = tx_run;
@@ -250,6 +261,9 @@ module cre_chi_port
   logic rxrsp_clear;
   logic rxdat_clear;
   logic rxsnp_clear;
+  logic rxrsp_lcrdv;
+  logic rxdat_lcrdv;
+  logic rxsnp_lcrdv;
   logic [3:0] snp_limit;
 
   assign snp_limit = 4'(SNP_DEPTH) - 4'(snp_count_q);
@@ -260,7 +274,7 @@ module cre_chi_port
     .run           (rx_run),
     .limit         (4'd15),
     .flit_received (rxrsp_flitv_q),
-    .lcrdv         (chi_rxrsp_lcrdv),
+    .lcrdv         (rxrsp_lcrdv),
     .clear         (rxrsp_clear)
   );
 
@@ -270,7 +284,7 @@ module cre_chi_port
     .run           (rx_run),
     .limit         (4'd15),
     .flit_received (rxdat_flitv_q),
-    .lcrdv         (chi_rxdat_lcrdv),
+    .lcrdv         (rxdat_lcrdv),
     .clear         (rxdat_clear)
   );
 
@@ -280,7 +294,7 @@ module cre_chi_port
     .run           (rx_run),
     .limit         (snp_limit),
     .flit_received (rxsnp_flitv_q),
-    .lcrdv         (chi_rxsnp_lcrdv),
+    .lcrdv         (rxsnp_lcrdv),
     .clear         (rxsnp_clear)
   );
 
@@ -290,32 +304,38 @@ module cre_chi_port
   logic req_credit;
   logic rsp_credit;
   logic dat_credit;
+  logic dat_credit_next;
   logic req_take;
   logic rsp_take;
   logic dat_take;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   cre_chi_tx_credit u_txreq_credit (
-    .clk        (clk_free),
-    .rst_n      (rst_n),
-    .chi_lcrdv  (chi_txreq_lcrdv),
-    .take       (req_take),
-    .has_credit (req_credit)
+    .clk             (clk_free),
+    .rst_n           (rst_n),
+    .chi_lcrdv       (chi_txreq_lcrdv),
+    .take            (req_take),
+    .has_credit      (req_credit),
+    .has_credit_next ()
   );
 
   cre_chi_tx_credit u_txrsp_credit (
-    .clk        (clk_free),
-    .rst_n      (rst_n),
-    .chi_lcrdv  (chi_txrsp_lcrdv),
-    .take       (rsp_take),
-    .has_credit (rsp_credit)
+    .clk             (clk_free),
+    .rst_n           (rst_n),
+    .chi_lcrdv       (chi_txrsp_lcrdv),
+    .take            (rsp_take),
+    .has_credit      (rsp_credit),
+    .has_credit_next ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   cre_chi_tx_credit u_txdat_credit (
-    .clk        (clk_free),
-    .rst_n      (rst_n),
-    .chi_lcrdv  (chi_txdat_lcrdv),
-    .take       (dat_take),
-    .has_credit (dat_credit)
+    .clk             (clk_free),
+    .rst_n           (rst_n),
+    .chi_lcrdv       (chi_txdat_lcrdv),
+    .take            (dat_take),
+    .has_credit      (dat_credit),
+    .has_credit_next (dat_credit_next)
   );
 
   // TXREQ
@@ -403,7 +423,20 @@ module cre_chi_port
   dat_flit_t beat_flit;
   dat_flit_t txdat_flit_q;
 
-  assign beat_ready = tx_run && dat_credit && engine_on;
+  // beat_ready is registered from the next-state terms of tx_run, dat_credit and engine_on,
+  // so it has their AND in every cycle. It sets the buffer's macro access in the same cycle,
+  // and a late one reached both buffer macros and, through dwr_ready, the FIFO macros.
+  logic beat_ready_q;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      beat_ready_q <= 1'b0;
+    end else begin
+      beat_ready_q <= tx_run_next && dat_credit_next && engine_on_next;
+    end
+  end
+
+  assign beat_ready = beat_ready_q;
   assign dat_load = beat_valid && beat_ready;
   assign dat_return = tx_deactivate && dat_credit;
   assign dat_take = dat_load || dat_return;
@@ -438,17 +471,27 @@ module cre_chi_port
     end
   end
 
-  // TRANSMIT PINS
-  assign chi_txreq_flitpend = flitpend_q[0] && rst_n;
-  assign chi_txreq_flitv = txreq_flitv_q && rst_n;
+  // CONTROL PINS
+  // Each control output falls with the asserting edge of the reset. The gating takes the
+  // reset synchronizer's port copy, because the domain reset net is too slow for the output
+  // budget.
+  assign chi_txreq_flitpend = flitpend_q[0] && port_rst_n;
+  assign chi_txreq_flitv = txreq_flitv_q && port_rst_n;
+  assign chi_txrsp_flitpend = flitpend_q[1] && port_rst_n;
+  assign chi_txrsp_flitv = txrsp_flitv_q && port_rst_n;
+  assign chi_txdat_flitpend = flitpend_q[2] && port_rst_n;
+  assign chi_txdat_flitv = txdat_flitv_q && port_rst_n;
+  assign chi_txsactive = txsactive_q && port_rst_n;
+  assign chi_txlinkactivereq = txlinkactivereq && port_rst_n;
+  assign chi_rxlinkactiveack = rxlinkactiveack && port_rst_n;
+  assign chi_rxrsp_lcrdv = rxrsp_lcrdv && port_rst_n;
+  assign chi_rxdat_lcrdv = rxdat_lcrdv && port_rst_n;
+  assign chi_rxsnp_lcrdv = rxsnp_lcrdv && port_rst_n;
+
+  // FLIT PINS
   assign chi_txreq_flit = txreq_flit_q;
-  assign chi_txrsp_flitpend = flitpend_q[1] && rst_n;
-  assign chi_txrsp_flitv = txrsp_flitv_q && rst_n;
   assign chi_txrsp_flit = txrsp_flit_q;
-  assign chi_txdat_flitpend = flitpend_q[2] && rst_n;
-  assign chi_txdat_flitv = txdat_flitv_q && rst_n;
   assign chi_txdat_flit = txdat_flit_q;
-  assign chi_txsactive = txsactive_q && rst_n;
 
   // WRITE-DATA BUFFER
   cre_wdb #(
@@ -471,7 +514,6 @@ module cre_chi_port
     .rsv_slot            (rsv_slot),
     .rsv_owner           (rsv_owner),
     .rsv_ok              (rsv_ok),
-    .rsv_line            (rsv_line),
     .rsv_done_valid      (rsv_done_valid),
     .rsv_done_txnid      (rsv_done_txnid),
     .dirty_release_valid (dirty_release_valid),

@@ -25,7 +25,7 @@ module cre_chi_rx_credit (
     end
   end
 
-  assign lcrdv = lcrdv_q && rst_n;
+  assign lcrdv = lcrdv_q;
   assign clear = (outstanding_q == 4'd0) && !run;
 
 endmodule

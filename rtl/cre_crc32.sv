@@ -25,40 +25,33 @@ module cre_crc32 #(
     return (state >> 1) ^ (state[0] ? POLY : 32'h0);
   endfunction
 
-  // Row k holds the data bits that reach CRC bit k when the beat is the last of the line.
-  function automatic logic [31:0][255:0] data_rows();
-    logic [31:0][255:0] rows;
+  // Data bits that reach CRC bit k when the beat is the last of the line.
+  function automatic logic [255:0] data_row(input logic [4:0] k);
+    logic [255:0] row;
     logic [31:0] column;
-    rows = '0;
+    row = '0;
     column = POLY;
     for (int j = 255; j >= 0; j--) begin
-      for (int k = 0; k < 32; k++) begin
-        rows[k][j] = column[k];
-      end
+      row[j] = column[k];
       column = shift_zero(column);
     end
-    return rows;
+    return row;
   endfunction
 
   // Row k of the matrix that moves a contribution 256 bits earlier in the line.
-  function automatic logic [31:0][31:0] skip_rows();
-    logic [31:0][31:0] rows;
+  function automatic logic [31:0] skip_row(input logic [4:0] k);
+    logic [31:0] row;
     logic [31:0] column;
-    rows = '0;
+    row = '0;
     for (int i = 0; i < 32; i++) begin
       column = 32'h1 << i;
       for (int n = 0; n < 256; n++) begin
         column = shift_zero(column);
       end
-      for (int k = 0; k < 32; k++) begin
-        rows[k][i] = column[k];
-      end
+      row[i] = column[k];
     end
-    return rows;
+    return row;
   endfunction
-
-  localparam logic [31:0][255:0] DATA_ROWS = data_rows();
-  localparam logic [31:0][31:0] SKIP_ROWS = skip_rows();
 
   // STAGE 1 PARTIAL SUMS
   logic [GROUPS-1:0][31:0] partial_d;
@@ -67,11 +60,12 @@ module cre_crc32 #(
   logic stage1_beat_q;
   logic [TAG_W-1:0] stage1_tag_q;
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int k = 0; k < 32; k++) begin
-        partial_d[g][k] = ^(in_data[g*GROUP_W +: GROUP_W] & DATA_ROWS[k][g*GROUP_W +: GROUP_W]);
-      end
+  // Each row is a parameter of its own, because a parameter may not be a packed array.
+  for (genvar k = 0; k < 32; k++) begin : g_data_bit
+    localparam logic [255:0] DATA_ROW = data_row(5'(k));
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign partial_d[g][k] = ^(in_data[g*GROUP_W +: GROUP_W] & DATA_ROW[g*GROUP_W +: GROUP_W]);
     end
   end
 
@@ -128,10 +122,10 @@ module cre_crc32 #(
   logic stage3_beat_q;
   logic [TAG_W-1:0] stage3_tag_q;
 
-  always_comb begin
-    for (int k = 0; k < 32; k++) begin
-      skipped[k] = ^(sum_q & SKIP_ROWS[k]);
-    end
+  for (genvar k = 0; k < 32; k++) begin : g_skip_bit
+    localparam logic [31:0] SKIP_ROW = skip_row(5'(k));
+
+    assign skipped[k] = ^(sum_q & SKIP_ROW);
   end
 
   always_ff @(posedge clk) begin

@@ -230,7 +230,11 @@ module cre_decoder
       end
       if (consume) begin
         case (phase_q)
-          HEADER: phase_q <= (kind == REC_DATA) ? BEAT0 : HEADER;
+          HEADER: begin
+            if (kind == REC_DATA) begin
+              phase_q <= BEAT0;
+            end
+          end
           BEAT0: phase_q <= BEAT1;
           default: phase_q <= HEADER;
         endcase

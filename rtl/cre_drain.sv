@@ -80,14 +80,16 @@ module cre_drain
   logic word_dirty;
   logic [REQR_W-1:0] lowest_sharer;
   logic owner_found;
+  logic [7:0] word_sharers;
 
+  assign word_sharers = rd_word.sharers;
   assign word_dirty = (rd_word.state == ST_UD) || (rd_word.state == ST_SD);
-  assign owner_found = lk_hit && rd_word.sharers[lk_owner];
+  assign owner_found = lk_hit && word_sharers[lk_owner];
 
   always_comb begin
     lowest_sharer = '0;
     for (int r = 7; r >= 0; r--) begin
-      if (rd_word.sharers[r]) begin
+      if (word_sharers[r]) begin
         lowest_sharer = REQR_W'(r);
       end
     end
@@ -191,7 +193,11 @@ module cre_drain
         SELECT: begin
           if (pending_q == 8'b0) begin
             slot_q <= slot_q + 1'b1;
-            state_q <= (slot_q == SLOT_W'(511)) ? WAIT_RETIRE : READ;
+            if (slot_q == SLOT_W'(511)) begin
+              state_q <= WAIT_RETIRE;
+            end else begin
+              state_q <= READ;
+            end
           end else if (!zero_data) begin
             state_q <= INJECT;
           end else if (wdb_free_valid) begin

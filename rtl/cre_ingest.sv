@@ -140,6 +140,8 @@ module cre_ingest (
   // The macro output holds the word at head_q until it moves to the output register. While that
   // register is full the same address is read again, which keeps the word steady, and the word is
   // released to the writer only when it moves.
+  // The Gray pointer follows head_q one cycle late. Taken from head_next_q, its lowest bit
+  // equals head_next_q[1], and synthesis merged the two, which put logic on the crossing.
   logic             read_clear;
   logic [PTR_W-1:0] head_q;
   logic [PTR_W-1:0] head_next_q;
@@ -171,8 +173,8 @@ module cre_ingest (
       if (take) begin
         head_q <= head_next_q;
         head_next_q <= head_next_q + 7'd1;
-        read_gray_q <= to_gray(head_next_q);
       end
+      read_gray_q <= to_gray(head_q);
       macro_valid_q <= read_en;
       if (take)
         out_valid_q <= 1'b1;

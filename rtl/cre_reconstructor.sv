@@ -300,10 +300,14 @@ module cre_reconstructor
   assign shadow_dirty = find_hit && ((find_word.state == ST_SD) || (find_word.state == ST_UD));
   assign missing_data = (state_q == LOOKUP) && (lookup_wait_q == 2'd0) && want_data_q && !lk_hit;
 
+  logic [7:0] find_sharers;
+
+  assign find_sharers = find_word.sharers;
+
   always_comb begin
     shadow_holder = '0;
     for (int r = 7; r >= 0; r--) begin
-      if (find_word.sharers[r]) begin
+      if (find_sharers[r]) begin
         shadow_holder = REQR_W'(r);
       end
     end
@@ -341,7 +345,11 @@ module cre_reconstructor
         end
         LOOKUP: begin
           if (lookup_wait_q == 2'd0) begin
-            state_q <= update_q ? UPDATE : SEND;
+            if (update_q) begin
+              state_q <= UPDATE;
+            end else begin
+              state_q <= SEND;
+            end
           end
         end
         UPDATE: begin

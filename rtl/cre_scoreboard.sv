@@ -827,12 +827,16 @@ module cre_scoreboard
   logic [N-1:0][2:0] data_resp;
 
   for (genvar e = 0; e < N; e++) begin : g_data_resp
+    logic [7:0] copy_sharers;
+
+    assign copy_sharers = copy_q[e].sharers;
+
     always_comb begin
       data_resp[e] = RESP_I;
       data_opcode[e] = DAT_NONCOPYBACKWRDATA;
       if (copyback_q[e]) begin
         data_opcode[e] = DAT_COPYBACKWRDATA;
-        if (copy_q[e].sharers[requester_q[e]]) begin
+        if (copy_sharers[requester_q[e]]) begin
           case (copy_q[e].state)
             ST_UD: data_resp[e] = RESP_UC_PD;
             ST_SD: data_resp[e] = RESP_SD_PD;
@@ -910,16 +914,21 @@ module cre_scoreboard
 
   for (genvar e = 0; e < N; e++) begin : g_merge
     logic [7:0] base_sharers;
+    logic [7:0] merged_sharers;
     logic holds;
 
     assign base_sharers = hit[e] ? wr_word.sharers : copy_q[e].sharers;
     assign holds = (post_q[e] != ST_I) && !drain_q[e];
 
     always_comb begin
+      merged_sharers = base_sharers;
+      merged_sharers[requester_q[e]] = holds;
+    end
+
+    always_comb begin
       merged[e].line = copy_q[e].line;
       merged[e].state = post_q[e];
-      merged[e].sharers = base_sharers;
-      merged[e].sharers[requester_q[e]] = holds;
+      merged[e].sharers = merged_sharers;
       merged[e].home = tgt_q[e];
       merged[e].ns = ns_q[e];
       merged[e].seq = seq_q[e][SHADOW_SEQ_W-1:0];

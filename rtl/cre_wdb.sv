@@ -27,7 +27,6 @@ module cre_wdb
   input  logic [SLOT_W-1:0]               rsv_slot,
   input  logic [REQR_W-1:0]               rsv_owner,
   output logic                            rsv_ok,
-  output logic [WDB_LINE_W-1:0]           rsv_line,
   input  logic                            rsv_done_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TXN_W-1:0]                rsv_done_txnid,
@@ -137,9 +136,9 @@ module cre_wdb
     remaining = free_vec & ~low_onehot_q & ~high_onehot_q;
     low_prefix = remaining;
     high_prefix = remaining;
-    for (int step = 1; step < LINES; step = step * 2) begin
-      low_prefix = low_prefix | (low_prefix << step);
-      high_prefix = high_prefix | (high_prefix >> step);
+    for (int level = 0; level < $clog2(LINES); level++) begin
+      low_prefix = low_prefix | (low_prefix << (1 << level));
+      high_prefix = high_prefix | (high_prefix >> (1 << level));
     end
     low_candidate = remaining & ~(low_prefix << 1);
     high_candidate = remaining & ~(high_prefix >> 1);
@@ -179,7 +178,6 @@ module cre_wdb
   assign wdb_free_valid = low_valid_q;
   assign wdb_free_line = low_line_q;
   assign rsv_ok = high_valid_q;
-  assign rsv_line = high_line_q;
 
   // RESERVATIONS BY TXNID
   logic rsv_valid_q [SB_ENTRIES];
@@ -549,7 +547,11 @@ module cre_wdb
       end else if (rsv_fire && high_onehot_q[i]) begin
         state_q[i] <= LINE_RESERVED;
       end else if (release2_done_q && (release2_line_q == WDB_LINE_W'(i))) begin
-        state_q[i] <= release2_dirty_q ? LINE_DIRTY : LINE_FREE;
+        if (release2_dirty_q) begin
+          state_q[i] <= LINE_DIRTY;
+        end else begin
+          state_q[i] <= LINE_FREE;
+        end
       end else if (release2_match_q[i] || (read_free_q && (read_free_line_q == WDB_LINE_W'(i)))) begin
         state_q[i] <= LINE_FREE;
       end
@@ -581,23 +583,27 @@ module cre_wdb
   logic [1:0][REQR_W-1:0] lookup_owner_d;
   logic [1:0][REQR_W-1:0] lookup_owner_q;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
+  for (genvar k = 0; k < 2; k++) begin : g_lookup
+    logic [LINES-1:0] match;
+    logic [REQR_W-1:0] owner;
+
+    always_comb begin
       for (int i = 0; i < LINES; i++) begin
-        lookup_match[k][i] = dirty_vec[i] && (tag_q[i] == lk_slot[k]);
+        match[i] = dirty_vec[i] && (tag_q[i] == lk_slot[k]);
       end
     end
-  end
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      lookup_owner_d[k] = '0;
+    always_comb begin
+      owner = '0;
       for (int i = 0; i < LINES; i++) begin
-        if (lookup_match[k][i]) begin
-          lookup_owner_d[k] = lookup_owner_d[k] | owner_q[i];
+        if (match[i]) begin
+          owner = owner | owner_q[i];
         end
       end
     end
+
+    assign lookup_match[k] = match;
+    assign lookup_owner_d[k] = owner;
   end
 
   always_ff @(posedge clk) begin

@@ -79,7 +79,7 @@ module dunnart_cre
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_pins;
   assign unused_pins = ^{scan_in, apb_pprot, apb_paddr[1:0], apb_pwdata[31:16], apb_pstrb[3:2],
-                         chi_rxrsp_flitpend, chi_rxdat_flitpend, chi_rxsnp_flitpend, chi_rxsactive};
+                         chi_rxrsp_flitpend, chi_rxdat_flitpend, chi_rxsnp_flitpend};
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = '0;
@@ -127,51 +127,62 @@ module dunnart_cre
   logic mesh_rst_n_sync;
   logic trace_rst_n_sync;
   logic apb_rst_n_sync;
+  logic mesh_port_rst_n;                        // port control outputs only
+  logic trace_port_rst_n;
+  logic apb_port_rst_n;
   logic mesh_trace_rst_n;                       // trace reset seen in the mesh domain
   logic trace_mesh_rst_n;                       // mesh reset seen in the trace domain
   logic apb_mesh_rst_n;                         // mesh reset seen in the apb domain
 
-  cre_reset_sync u_mesh_rst_sync (
-    .clk       (mesh_clk_free),
-    .rst_n_in  (mesh_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (mesh_rst_n_sync)
+  cre_reset_sync #(.PORT_COPY(1'b1)) u_mesh_rst_sync (
+    .clk            (mesh_clk_free),
+    .rst_n_in       (mesh_rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (mesh_rst_n_sync),
+    .port_rst_n_out (mesh_port_rst_n)
   );
 
-  cre_reset_sync u_trace_rst_sync (
-    .clk       (trace_clk_free),
-    .rst_n_in  (trace_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (trace_rst_n_sync)
+  cre_reset_sync #(.PORT_COPY(1'b1)) u_trace_rst_sync (
+    .clk            (trace_clk_free),
+    .rst_n_in       (trace_rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (trace_rst_n_sync),
+    .port_rst_n_out (trace_port_rst_n)
   );
 
-  cre_reset_sync u_apb_rst_sync (
-    .clk       (apb_clk_root),
-    .rst_n_in  (apb_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n_sync)
+  cre_reset_sync #(.PORT_COPY(1'b1)) u_apb_rst_sync (
+    .clk            (apb_clk_root),
+    .rst_n_in       (apb_rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (apb_rst_n_sync),
+    .port_rst_n_out (apb_port_rst_n)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   cre_reset_sync u_trace_rst_mesh_sync (
-    .clk       (mesh_clk_free),
-    .rst_n_in  (trace_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (mesh_trace_rst_n)
+    .clk            (mesh_clk_free),
+    .rst_n_in       (trace_rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (mesh_trace_rst_n),
+    .port_rst_n_out ()
   );
 
   cre_reset_sync u_mesh_rst_trace_sync (
-    .clk       (trace_clk_free),
-    .rst_n_in  (mesh_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (trace_mesh_rst_n)
+    .clk            (trace_clk_free),
+    .rst_n_in       (mesh_rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (trace_mesh_rst_n),
+    .port_rst_n_out ()
   );
 
   cre_reset_sync u_mesh_rst_apb_sync (
-    .clk       (apb_clk_root),
-    .rst_n_in  (mesh_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (apb_mesh_rst_n)
+    .clk            (apb_clk_root),
+    .rst_n_in       (mesh_rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (apb_mesh_rst_n),
+    .port_rst_n_out ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // GATED ROOT ENABLES
   // Each gated root stays open during a reset of either FIFO domain and for 16 cycles after it,
@@ -182,9 +193,11 @@ module dunnart_cre
   logic       mesh_in_reset;
   logic       trace_in_reset;
   logic [3:0] mesh_stretch_q;
+  logic       mesh_enable_d;
   logic [3:0] trace_stretch_q;
 
   assign mesh_in_reset = ~(mesh_rst_n_sync & mesh_trace_rst_n);
+  assign mesh_enable_d = arm | busy | mesh_in_reset | (mesh_stretch_q != 4'd0);
   assign trace_in_reset = ~(trace_rst_n_sync & trace_mesh_rst_n);
 
   always_ff @(posedge mesh_clk_free) begin
@@ -192,7 +205,7 @@ module dunnart_cre
       mesh_stretch_q <= 4'd15;
     else if (mesh_stretch_q != 4'd0)
       mesh_stretch_q <= mesh_stretch_q - 4'd1;
-    mesh_enable_q <= arm | busy | mesh_in_reset | (mesh_stretch_q != 4'd0);
+    mesh_enable_q <= mesh_enable_d;
   end
 
   always_ff @(posedge trace_clk_free) begin
@@ -323,11 +336,6 @@ module dunnart_cre
   logic                  rc_ev_crc_error;
   logic [SEQ_W-1:0]      rc_ev_seq;
   logic [SEQ_W-1:0]      ev_seq;
-
-  // The port writes PD data into the reserved line itself, so the line number has no load.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [WDB_LINE_W-1:0] rsv_line;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // LOG INGEST
   cre_ingest u_ingest (
@@ -518,8 +526,10 @@ module dunnart_cre
     .clk_free            (mesh_clk_free),
     .clk_gated           (mesh_clk_gated),
     .rst_n               (mesh_rst_n_sync),
+    .port_rst_n          (mesh_port_rst_n),
     .node_base           (node_base),
     .idle_mode           (~mesh_enable_q),
+    .idle_mode_next      (~mesh_enable_d),
     .link_run            (arm | ~drain_done),
     .snoop_busy          (snoop_busy),
     .tx_link_up          (tx_link_up),
@@ -551,6 +561,7 @@ module dunnart_cre
     .chi_rxlinkactivereq (chi_rxlinkactivereq),
     .chi_rxlinkactiveack (chi_rxlinkactiveack),
     .chi_txsactive       (chi_txsactive),
+    .chi_rxsactive       (chi_rxsactive),
     .txreq_valid         (txreq_valid),
     .txreq_ready         (txreq_ready),
     .txreq_flit          (txreq_flit),
@@ -567,7 +578,6 @@ module dunnart_cre
     .rsv_slot            (rsv_slot),
     .rsv_owner           (rsv_owner),
     .rsv_ok              (rsv_ok),
-    .rsv_line            (rsv_line),
     .rsv_done_valid      (rsv_done_valid),
     .rsv_done_txnid      (rsv_done_txnid),
     .dirty_release_valid (dirty_release_valid),
@@ -653,7 +663,7 @@ module dunnart_cre
   // RESET-FORCED OUTPUTS
   // The CHI port forces its own control outputs. These two fall with the asynchronous
   // assertion of the resets that stop the logic behind them.
-  assign trace_ready = trace_ready_q & trace_rst_n_sync & trace_mesh_rst_n;
-  assign apb_pready = apb_pready_q & apb_rst_n_sync;
+  assign trace_ready = trace_ready_q & trace_port_rst_n & trace_mesh_rst_n;
+  assign apb_pready = apb_pready_q & apb_port_rst_n;
 
 endmodule
