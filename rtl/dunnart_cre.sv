@@ -2,7 +2,7 @@
 module dunnart_cre
   import cre_pkg::*;
 #(
-  parameter int SB_ENTRIES = 32
+  parameter int SB_ENTRIES = 30
 ) (
   // CLOCKS AND RESETS
   input  logic                  mesh_clk,

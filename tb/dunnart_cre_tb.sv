@@ -774,7 +774,7 @@ module dunnart_cre_tb;
     expect_reg(REG_RETIRE_COUNT, 32'h0, '1);
     expect_reg(REG_ERR_SEQ, 32'h0, '1);
     expect_reg(REG_CRC_ERR_COUNT, 32'h0, 32'h0000_FFFF);
-    expect_reg(REG_CONFIG, 32'h0E00_4020, '1);
+    expect_reg(REG_CONFIG, 32'h0E00_401E, '1);
     expect_reg(REG_ID, 32'h4443_5245, '1);
 
     // Read-write fields
@@ -825,7 +825,7 @@ module dunnart_cre_tb;
     expect_slverr(1'b0, 12'h100);
     expect_slverr(1'b1, 12'h7FC);
     expect_slverr(1'b0, 12'hFFC);
-    expect_reg(REG_CONFIG, 32'h0E00_4020, '1);
+    expect_reg(REG_CONFIG, 32'h0E00_401E, '1);
     expect_reg(REG_ID, 32'h4443_5245, '1);
     expect_reg(REG_REQ_COUNT, 32'h0, '1);
     expect_reg(REG_CTRL, 32'h0000_2500, '1);
