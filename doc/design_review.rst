@@ -8,8 +8,10 @@ plans, and the design's hazards) and reported only faults that they could show. 
 was then fixed. No requirement was eased.
 
 A second review found six more faults by reading the fixed plan. Later changes to the
-architecture, and faults found by reading the RTL against this specification, were reviewed
-the same way. Their rows follow, with those that have no fix yet listed last.
+architecture, and faults found while the RTL, the models and the bench were written, follow
+in their own rows, with those that have no fix yet listed last. These later rows have not yet
+been through a review by reviewers outside the design work, which the next architecture
+review must do.
 
 Bench runs are named as in the testbench. "Murphi message model" and "Murphi pipeline model"
 are the two protocol models run by ``make model``.
@@ -268,6 +270,19 @@ Later changes
      - The retire of a drain request clears the requester's sharer bit whatever its
        post-state.
      - not covered
+
+   * - A7
+     - Found by the bench's errors run. After a capacity error, 63 lines hold dirty data and
+       the decoder's line holds the data of a write that is never granted. At disarm the
+       drain reaches a dirty slot without buffered data first and waits for a free line,
+       which only the end of the drain would give, so the drain never ends and the mesh
+       clock's gate stays open.
+     - high
+     - When the scoreboard is empty, the drain frees every line that holds no dirty data
+       before it walks the shadow, and reservations stop for the rest of the drain. A
+       reservation never takes the last free line while the decoder's offer is empty, so at
+       most 63 lines are ever reserved or dirty.
+     - errors
 
 Open findings
 -------------

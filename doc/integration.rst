@@ -71,7 +71,8 @@ Link rules
   holds a snoop. It takes the link down once none of these holds, returning its credits.
 - The mesh must give transmit credits on TXRSP and TXDAT while a snoop is held, or the snoop
   cannot be answered.
-- ``chi_rx*_flitpend`` and ``chi_rxsactive`` are not used and may be tied low.
+- ``chi_rx*_flitpend`` are not used and may be tied low. ``chi_rxsactive`` holds the receive
+  link out of STOP while it is high.
   ``chi_txsactive`` shows that the engine has work in progress.
 
 Hand-off views

@@ -101,7 +101,7 @@ Port                       Dir    Width  Function
 ``chi_rxlinkactivereq``    in     1      receive link request
 ``chi_rxlinkactiveack``    out    1      receive link acknowledge
 ``chi_txsactive``          out    1      the engine has work in progress
-``chi_rxsactive``          in     1      not used
+``chi_rxsactive``          in     1      holds the receive link out of STOP
 =========================  =====  =====  ============================================
 
 Normal operation
@@ -476,8 +476,9 @@ dropped only from RUN, so ACTIVATE and DEACTIVATE always run to completion.
 - ``chi_tx*_flitpend`` is high while the transmit link is out of STOP.
 - ``chi_txsactive`` is high while the engine is armed or busy, holds a snoop, or has a flit to
   send.
-- The ``chi_rx*_flitpend`` inputs and ``chi_rxsactive`` are not used. A mesh that held
-  ``chi_rxsactive`` high would otherwise keep the engine busy and its clock running.
+- The ``chi_rx*_flitpend`` inputs are not used. While ``chi_rxsactive`` is high, the receive
+  acknowledge is held, so the receive link does not reach STOP. It does not hold the engine
+  busy or its root clock gate open.
 - ``STATUS.tx_link_up`` and ``STATUS.rx_link_up`` show the two links in RUN.
 
 Collisions
@@ -510,7 +511,9 @@ The table gives the outcome wherever two requests meet on one address or resourc
        reads for write data, then queued PassDirty data, then data-record beats. A read does not
        overtake a queued dirty-data write to the same line. The decoder and the reservations
        are each offered a free line of their own, and a line in one offer is never in the
-       other.
+       other. A reservation never takes the last free line while the decoder's offer is
+       empty, so at most 63 lines are reserved or dirty at any time and the drain always
+       finds a line for a write-back without buffered data.
    * - Retire, snoop update and allocation on one shadow slot
      - One bank access a cycle, in the order retire or snoop write, snoop read, allocation
        read. A read that meets a write to the same slot takes the written word by bypass. No
@@ -537,7 +540,9 @@ Clearing ``CTRL.ARM`` starts the drain:
    window, words left in the FIFO, and a record that the decoder holds but has not allocated
    are discarded.
 2. Requests not yet granted are dropped. Granted requests complete and retire.
-3. When the scoreboard is empty, the shadow is read slot by slot from 0 to 511. For each
+3. When the scoreboard is empty, every write-data buffer line that does not hold dirty data
+   (the data of a dropped write, a reservation) is freed. The shadow is then read slot by
+   slot from 0 to 511. For each
    slot whose state is not I, each requester in the sharers field gives the line up. The
    holders that do not own dirty data send Evict, from the highest requester number down.
    If the state is UD or SD, the owner recorded with the slot's dirty buffer line then sends
@@ -653,7 +658,7 @@ states.
    * - 0x020
      - CONFIG
      - RO
-     - 0x0E00_4020
+     - 0x0E00_401E
      - [7:0] SB_ENTRIES, [15:8] write-data buffer lines (64), [31:16] 0x0E00 (CHI Issue E)
    * - 0x024
      - ID
@@ -668,7 +673,7 @@ states.
 - REQ_COUNT and RETIRE_COUNT clear when ARM is written from 0 to 1. They wrap at 2^32.
 - NODE_BASE must be written only while STATUS.busy is low, and NODE_BASE + 7 must not exceed
   0x7F. The engine does not check either rule.
-- CONFIG reads 0x0E00_4020 at the default ``SB_ENTRIES`` of 32.
+- CONFIG reads 0x0E00_401E at the default ``SB_ENTRIES`` of 30.
 
 An access ends with ``apb_pslverr`` high and has no effect when:
 

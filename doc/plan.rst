@@ -103,9 +103,11 @@ cycles therefore needs
 
 The testbench's mesh model returns the first CompData beat 40 mesh cycles after the TXREQ
 flit leaves the pins (a system-cache hit), which gives 24.5, so at least 25 entries.
-``SB_ENTRIES`` is 32, inside the accepted range of 24 to 48. A DRAM-like round trip of 80
-cycles would need 45 entries, so the stated throughput holds for the testbench's round trip
-only. The workload run prints ``FIGURE replay_cycles_per_request``, which must be at most 2.0.
+The RTL holds an entry for about 15 cycles of its own pipeline rather than 9, so the
+workload run measured the real bound: 26 entries give 2.110 cycles per request and 28 give
+1.995 (runs/sizing.rst). ``SB_ENTRIES`` is 30, inside the accepted range of 24 to 48, which
+keeps about four cycles of pipeline margin at 1.987. A DRAM-like round trip of 80 cycles would
+need about 48 entries, so the stated throughput holds for the testbench's round trip only. The workload run prints ``FIGURE replay_cycles_per_request``, which must be at most 2.0.
 
 Two other resources can limit a replay before the entry count does:
 
@@ -115,7 +117,7 @@ Two other resources can limit a replay before the entry count does:
   Each entry holds at most one line. Besides the entries' lines, one line may be taken by a
   data record whose request is not yet allocated and one sits in the decoder's offer, so a
   read grant always finds a line while at most 64 - ``SB_ENTRIES`` - 2 slots are dirty. That
-  is 30 slots at 32 entries and 14 at 48. Beyond it, a grant can fail with a capacity error,
+  is 32 slots at 30 entries and 14 at 48. Beyond it, a grant can fail with a capacity error,
   which stops the replay.
 - The capture tool assigns the 512 line slots in order of first use, so a log touches at most
   512 distinct lines.

@@ -95,6 +95,7 @@ module cre_chi_port
   input  logic                        dwr_beat,
   input  logic [255:0]                dwr_data,
   input  logic                        wdb_flush,
+  input  logic                        wdb_reclaim,
 
   // RECONSTRUCTOR
   output logic                        snp_valid,
@@ -509,6 +510,7 @@ module cre_chi_port
     .dwr_beat            (dwr_beat),
     .dwr_data            (dwr_data),
     .wdb_flush           (wdb_flush),
+    .wdb_reclaim         (wdb_reclaim),
     .rsv_req             (rsv_req),
     .rsv_txnid           (rsv_txnid),
     .rsv_slot            (rsv_slot),

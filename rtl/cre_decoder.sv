@@ -45,6 +45,7 @@ module cre_decoder
   output logic                  dwr_beat,
   output logic [255:0]          dwr_data,
   output logic                  wdb_flush,
+  output logic                  wdb_reclaim,
 
   // SHADOW READ PORT
   output logic                  drn_rd_valid,
@@ -115,6 +116,7 @@ module cre_decoder
     .drain_busy     (drain_busy),
     .drain_done     (drain_done),
     .wdb_flush      (wdb_flush),
+    .wdb_reclaim    (wdb_reclaim),
     .ev_divergence  (drain_divergence),
     .rd_valid       (drn_rd_valid),
     .rd_ready       (drn_rd_ready),

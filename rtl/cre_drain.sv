@@ -13,6 +13,7 @@ module cre_drain
   output logic                  drain_busy,
   output logic                  drain_done,
   output logic                  wdb_flush,
+  output logic                  wdb_reclaim,
   output logic                  ev_divergence,
 
   // SHADOW READ PORT
@@ -74,6 +75,7 @@ module cre_drain
   logic [WDB_LINE_W-1:0] line_q;
   logic keep_q;
   logic flush_q;
+  logic reclaim_q;
   logic divergence_q;
 
   // OWNER OF A DIRTY LINE
@@ -158,9 +160,11 @@ module cre_drain
       slot_q <= '0;
       pending_q <= '0;
       flush_q <= 1'b0;
+      reclaim_q <= 1'b0;
       divergence_q <= 1'b0;
     end else begin
       flush_q <= 1'b0;
+      reclaim_q <= 1'b0;
       divergence_q <= 1'b0;
       case (state_q)
         DONE: begin
@@ -173,9 +177,12 @@ module cre_drain
             state_q <= WAIT_EMPTY;
           end
         end
+        // Lines of dropped writes are given back before the walk, because a zero-data
+        // write-back could otherwise wait for a line that only the end of the drain frees.
         WAIT_EMPTY: begin
           if (sb_empty && alloc_idle) begin
             slot_q <= '0;
+            reclaim_q <= 1'b1;
             state_q <= READ;
           end
         end
@@ -261,6 +268,7 @@ module cre_drain
   assign drain_busy = (state_q != ARMED) && (state_q != DONE);
   assign drain_done = state_q == DONE;
   assign wdb_flush = flush_q;
+  assign wdb_reclaim = reclaim_q;
   assign ev_divergence = divergence_q;
 
   assign rd_valid = state_q == READ;

@@ -18,6 +18,7 @@ module cre_wdb
   input  logic                            dwr_beat,
   input  logic [255:0]                    dwr_data,
   input  logic                            wdb_flush,
+  input  logic                            wdb_reclaim,
 
   // RESERVATIONS
   input  logic                            rsv_req,
@@ -108,7 +109,10 @@ module cre_wdb
   // The decoder is offered the lowest free line and a reservation the highest. Each offer
   // sits in a register and is replaced only after it is taken, from the free lines outside
   // both offers, so the take and the reservation reach only the final select and never the
-  // search. A reservation wins the last free line when both offers are refilled at once.
+  // search. A reservation takes the last free line only while the decoder's offer holds
+  // another, so at most 63 lines are reserved or dirty and a drain always finds a line for a
+  // write-back without data. From the reclaim to the flush of a drain no read reserves, so
+  // the reservation offer is emptied and the decoder side gets every free line.
   logic [LINES-1:0] low_onehot_q;
   logic [LINES-1:0] high_onehot_q;
   logic [WDB_LINE_W-1:0] low_line_q;
@@ -126,6 +130,8 @@ module cre_wdb
   logic [LINES-1:0] high_candidate;
   logic remaining_any;
   logic remaining_two;
+  logic high_allowed;
+  logic reserve_hold_q;                       // between drain reclaim and flush
 
   assign take_fire = wdb_take && low_valid_q;
   assign rsv_fire = rsv_req && high_valid_q;
@@ -146,13 +152,15 @@ module cre_wdb
     remaining_two = |(remaining & ~low_candidate);
   end
 
+  assign high_allowed = remaining_two || (remaining_any && low_valid_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       low_onehot_q <= '0;
       low_line_q <= '0;
       low_valid_q <= 1'b0;
     end else if (low_refill) begin
-      if (remaining_two || (remaining_any && !high_refill)) begin
+      if (remaining_two || (remaining_any && (!high_refill || !low_valid_q || reserve_hold_q))) begin
         low_onehot_q <= low_candidate;
         low_line_q <= encode(low_candidate);
         low_valid_q <= 1'b1;
@@ -168,10 +176,13 @@ module cre_wdb
       high_onehot_q <= '0;
       high_line_q <= '0;
       high_valid_q <= 1'b0;
+    end else if (reserve_hold_q) begin
+      high_onehot_q <= '0;
+      high_valid_q <= 1'b0;
     end else if (high_refill) begin
-      high_onehot_q <= high_candidate;
+      high_onehot_q <= high_allowed ? high_candidate : '0;
       high_line_q <= encode(high_candidate);
-      high_valid_q <= remaining_any;
+      high_valid_q <= high_allowed;
     end
   end
 
@@ -445,6 +456,18 @@ module cre_wdb
     end
   end
 
+  // DRAIN RECLAIM
+  // The drain pulses wdb_reclaim once the scoreboard is empty, so every WRDATA or RESERVED
+  // line then belongs to a dropped request and goes back to FREE. The empty flag is two
+  // cycles behind the last retire, which lets a retiring reservation reach DIRTY first.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_fire) begin
+      reserve_hold_q <= 1'b0;
+    end else if (wdb_reclaim) begin
+      reserve_hold_q <= 1'b1;
+    end
+  end
+
   // FREE AFTER READ
   logic read_free_q;
   logic [WDB_LINE_W-1:0] read_free_line_q;
@@ -552,7 +575,7 @@ module cre_wdb
         end else begin
           state_q[i] <= LINE_FREE;
         end
-      end else if (release2_match_q[i] || (read_free_q && (read_free_line_q == WDB_LINE_W'(i)))) begin
+      end else if (release2_match_q[i] || (read_free_q && (read_free_line_q == WDB_LINE_W'(i))) || (wdb_reclaim && !dirty_vec[i])) begin
         state_q[i] <= LINE_FREE;
       end
     end

@@ -257,6 +257,7 @@ module dunnart_cre
   logic                  dwr_beat;
   logic [255:0]          dwr_data;
   logic                  wdb_flush;
+  logic                  wdb_reclaim;
 
   logic                  drn_rd_valid;
   logic                  drn_rd_ready;
@@ -393,6 +394,7 @@ module dunnart_cre
     .dwr_beat          (dwr_beat),
     .dwr_data          (dwr_data),
     .wdb_flush         (wdb_flush),
+    .wdb_reclaim       (wdb_reclaim),
     .drn_rd_valid      (drn_rd_valid),
     .drn_rd_ready      (drn_rd_ready),
     .drn_rd_slot       (drn_rd_slot),
@@ -600,6 +602,7 @@ module dunnart_cre
     .dwr_beat            (dwr_beat),
     .dwr_data            (dwr_data),
     .wdb_flush           (wdb_flush),
+    .wdb_reclaim         (wdb_reclaim),
     .snp_valid           (snp_valid),
     .snp_ready           (snp_ready),
     .snp_flit            (snp_flit),
