@@ -105,7 +105,7 @@ model:
 	model/run.sh
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
 
 # CI stops at placement to stay within its time.
 ci: bench place check early

@@ -7,8 +7,8 @@ Issue E requester port, so that the original order of requests, snoops and respo
 reproduced and a silicon race can be seen again. There is one engine on each die.
 
 The block is one flat level, ``dunnart_cre``, in ASAP7 at 800 MHz on ``mesh_clk``, with nine
-SRAM macros. It was planned at about 50,000 placed instances, and its first synthesis has
-81,465 (section "Outline"). What is seen at the ports and registers
+SRAM macros. It was planned at about 50,000 placed instances, and its synthesis at 30 entries has
+77,649 cells (section "Outline"). What is seen at the ports and registers
 is specified in *Dunnart-CRE interface*, and the integrator's rules are in
 *Dunnart-CRE integration notes*.
 
@@ -319,24 +319,23 @@ core margin of 2 um on each side, the die would be 151.4 x 196.8 um around a cor
 The estimate was low. Counting the registers of each unit (about 260 bits in each scoreboard
 entry, the reconstructor's record queue and CRC state, the port registers and the buffer's
 line table) gives about 18,000 flip-flops, and after scan insertion each is an SDFHx1 of
-0.36 um2 against 0.29 um2 for DFFHQNx1. The first synthesis of the current RTL (flow variant
-``base``, its synthesis statistics and floorplan log) gives the figures below. The RTL is not
-frozen, so they will move.
+0.36 um2 against 0.29 um2 for DFFHQNx1. Run place-5 (runs/place_timing.rst, commit 3801603, 30
+entries) gives the figures below. The RTL is not frozen, so they will move.
 
 ==========================================  ==================
-Item                                        First synthesis
+Item                                        Run place-5
 ==========================================  ==================
-standard-cell instances                     81,465
-flip-flops                                  20,538
-standard-cell area before scan insertion    12,009 um2
-design area after scan insertion            19,085 um2
-die at 53% (floorplan)                      170.3 x 220.2 um
+cells after synthesis                       77,649
+area after synthesis, macros included       16,875 um2
+placed standard cells                       76,610
+flip-flops after placement                 19,594
+core at 53% (floorplan)                     about 163.6 x 212.5 um
 ==========================================  ==================
 
-The flow applies the 1.3 ratio to the core, so that die is 1.293 times as high as wide. To
-make the die itself 1.3 times as high as wide with a 2 um margin, the core's aspect ratio must
-be set to about 1.307. For 19,085 um2 that gives a die of about 170.0 x 221.0 um, and the pin
-arithmetic below uses these edges. At 48 entries the payload moves to a fakeregfile_64x64
+The flow applies the 1.3 ratio to the core (1.299 in run place-5), so with a 2 um margin the
+die is about 1.293 times as high as wide. Making the die itself 1.3 times as high as wide needs
+a core ratio of about 1.307, which the next floorplan takes. The pin arithmetic below uses a
+die of about 170 x 221 um, which is within 4% of the run's edges. At 48 entries the payload moves to a fakeregfile_64x64
 (+132 um2) and the outline is sized again.
 
 Placement
@@ -522,8 +521,8 @@ Vt mix
 ------
 
 Synthesis and timing repair may use RVT, LVT and SLVT cells, with SLVT at most 28% of the
-standard cells by count. The first synthesis (flow variant ``base``) has 19.3% SLVT, 27.9%
-LVT and 52.9% RVT cells by count, before any timing repair. The paths expected to need SLVT are the oldest-ready
+standard cells by count. Run place-5 has 8.0% SLVT cells after placement and its timing
+repair. The paths expected to need SLVT are the oldest-ready
 select with its age-matrix fan-in, the wake path from the RXRSP register to the retire pick,
 and the 512-bit buffer read path to the TXDAT registers.
 
@@ -532,9 +531,9 @@ Scan
 
 Sixteen chains are stitched by location after global placement, by an odb script of the
 flow. Chains do not mix domains, so the mesh domain takes 14 chains of balanced length,
-the trace domain one and the apb domain one. In the first synthesis (flow variant ``base``)
-the mesh chains hold 1,439 or 1,440 flip-flops, the trace chain 293 and the apb chain 67, so
-a pattern shifts in 14.4 us at 100 MHz. No chain ends on a synchronizer's
+the trace domain one and the apb domain one. In run place-5
+the mesh chains hold 1,371 or 1,372 flip-flops, the trace chain 293 and the apb chain 67, so
+a pattern shifts in 13.7 us at 100 MHz. No chain ends on a synchronizer's
 first stage.
 
 Not scanned:

@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (``dunnart_cre``, ``SB_ENTRIES`` = 32) at the
+Each row is one run of the flow on the full design (``dunnart_cre``, ``SB_ENTRIES`` = 32 up to
+place-4 and 30 from place-5) at the
 slow corner, with scan flops, clock gates, 5% derates and 40 ps of setup uncertainty. Slacks are
-in ps with ideal clocks until the tree is built. Area is standard cells plus macros.
+in ps with ideal clocks until the tree is built. Area is standard cells plus macros. Overflow is the
+global placer's density overflow until global routing gives its own.
 
 .. list-table::
    :header-rows: 1
@@ -54,5 +56,16 @@ in ps with ideal clocks until the tree is built. Area is standard cells plus mac
      - 19,295
      - `place_first.rst`_
 
+   * - place-5
+     - detailed placement
+     - +175
+     - 0
+     - -13
+     - 0.193
+     - n/a
+     - 16,875 (synthesis)
+     - `place_timing.rst`_
+
+.. _place_timing.rst: place_timing.rst
 .. _place_scan_enable.rst: place_scan_enable.rst
 .. _place_first.rst: place_first.rst
