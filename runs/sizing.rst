@@ -43,6 +43,6 @@ payload still fits one fakeregfile_32x46.
 
 After the change, the twelve bench runs at commit 213790a plus this change gave the same
 results as at 32 entries, with 1.987 cycles per request (the ``errors`` run fails on the drain
-fault that tb/pending lists, as it does at 32).
+fault that the pending list held then, as it does at 32).
 
 .. _place_first.rst: place_first.rst

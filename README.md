@@ -12,7 +12,7 @@ in ASAP7 from RTL to GDS.
 
 The design is **not signed off**. It is placed at 800 MHz with setup met before the clock
 tree, and the clock tree, routing, GDS and the full sign-off run are the next stage. Open items
-stand in `signoff/pending` and `tb/pending`.
+stand in `signoff/pending`.
 
 ## Targets
 
@@ -72,6 +72,6 @@ illegal macro or an unconnected supply), the floorplan and scan check, and
 `place`, `timing`, `image`, `model` (the Murphi models, outside CI), and `make signoff`, which
 is written but has not been run to the end.
 
-The mutant draw does not yet meet its bars, so it stands in tb/pending with its figures and
+The mutant draw does not yet meet its bars, so it stands in signoff/pending with its figures and
 CI reports it as open. The flow part of CI takes about 25 minutes on eight threads, over the
 20 minutes that CI aims at.
