@@ -817,6 +817,25 @@ def writes():
     capture.gate(wait_sent=count, wait_done=count, delay=20)
     for number, line in enumerate(waiting):
         capture.request(2 + number, line, WRITENOSNPFULL, latency=60)
+
+    # Buffer line 35 is read for snoop data and freed, then reserved again twice with no
+    # buffer read in between, while the lines above it hold dirty data
+    held = fresh_lines(rng, 28, used)
+    for number, line in enumerate(held):
+        capture.request(number % 8, line, READUNIQUE, latency=10, pass_dirty=True)
+    written, *later = fresh_lines(rng, 9, used)
+    capture.request(6, written, READUNIQUE, latency=10, pass_dirty=True)
+    count = len(capture.scripts)
+    capture.gate(wait_sent=count, wait_done=count, delay=10)
+    capture.request(7, written, READSHARED, latency=10, snoop_delay=2)
+    count = len(capture.scripts)
+    capture.gate(wait_sent=count, wait_done=count, delay=10)
+    for number, line in enumerate(later):
+        capture.request(number, line, READUNIQUE, latency=30, pass_dirty=True)
+    count = len(capture.scripts)
+    capture.gate(wait_sent=count, wait_done=count, delay=10)
+    for number, line in enumerate(later):
+        capture.request((number + 1) % 8, line, READSHARED, latency=10, snoop_delay=2)
     capture.end()
     capture.close_segment()
     return capture
@@ -829,12 +848,15 @@ def retry():
     lines = fresh_lines(rng, 48, used)
 
     # The first reads fill every entry and share one home, and the last eight are retried
-    # while all are in flight, so a grant can only find its own requester's entry
+    # while all are in flight, so a grant can only find its own requester's entry. Entry 23
+    # belongs to the requester of entry 29, whose grant comes first and waits in the pool,
+    # so the pooled credit must go to entry 29 alone.
     for number, line in enumerate(lines[:32]):
         line &= ~3
         retried = number % 4 == 1 or number >= 24
-        capture.request(number % 8, line, READSHARED if number % 2 else READONCE, latency=80,
-                        retry=retried, grant_first=number == 9,
+        requester = 5 if number == 23 else number % 8
+        capture.request(requester, line, READSHARED if number % 2 else READONCE, latency=80,
+                        retry=retried, grant_first=number in (9, 29),
                         pcrd_type=1 if number >= 24 else 1 + number % 3,
                         gap=8 + number % 17, mode=1 if number % 5 == 0 else 0)
     for number, line in enumerate(lines[32:]):
@@ -849,19 +871,31 @@ def errors():
     capture = Capture("errors")
     rng = random.Random(53)
     lines = fresh_lines(rng, 24, set())
+
+    # Lines shared by every requester, each given up by eight Evicts at the start of the
+    # drain, while an unlogged snoop on a dirty line searches the shadow. The search reads
+    # other rows between the Evicts of one line, so the last Evict must not take their state.
+    used = set(lines)
+    shared = fresh_lines(rng, 4, used)
+    for line in shared:
+        for requester in range(8):
+            capture.request(requester, line, READCLEAN, latency=20, snoop_delay=1)
     for number, line in enumerate(lines[:20]):
         capture.request(number % 8, line, READONCE if number % 3 else READNOSNP, latency=30,
                         corrupt=number == 5)
+    dirty = fresh_lines(rng, 24, used)
+    for number, line in enumerate(dirty):
+        capture.request(number % 8, line, READUNIQUE, latency=20, pass_dirty=True)
     sent = len(capture.scripts)
     capture.gate(wait_sent=sent, wait_done=sent, delay=20)
     capture.skip_seq(2)
     for number, line in enumerate(lines[20:]):
         capture.request(number, line, READONCE, latency=30)
     capture.end()
+    capture.triggered_snoop(dirty[-1], SNPSHARED, drain=True)
     capture.close_segment(check_err_seq=True)
 
     # A line shared by three requesters, given up by three Evicts in the drain
-    used = set(lines)
     shared_line = fresh_lines(rng, 1, used)[0]
     for requester in (1, 4, 6):
         capture.request(requester, shared_line, READCLEAN, latency=20, snoop_delay=1)

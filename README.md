@@ -25,6 +25,7 @@ the clock tree use ideal clocks.
 | trace_clk setup at SS | 1428.57 ps | +522 ps after placement | place-5, 3801603 | met before the tree |
 | hold, SS and FF, 8 ps | no violation | -13 ps before the tree | place-5, 3801603 | open, repaired at the tree stage |
 | throughput | at most 2.0 mesh cycles per request | 1.987 | bench workload, 0e7f7b2 | met |
+| mutants | 26 of 30 overall, 14 of 20 in control | 26 of 30, 14 of 20 | signoff mutants, this commit | met, no margin |
 | SLVT share | at most 28% of cells | 8.0% | place-5, 3801603 | met at placement |
 | flops behind clock gates | at least 90% | 98.5% | place-5, 3801603 | met at placement |
 | outline | height 1.3 x width, 53% utilization | core 1.299, 53.13% | place-5, 3801603 | die ratio 1.293, open |
@@ -72,6 +73,7 @@ illegal macro or an unconnected supply), the floorplan and scan check, and
 `place`, `timing`, `image`, `model` (the Murphi models, outside CI), and `make signoff`, which
 is written but has not been run to the end.
 
-The mutant draw does not yet meet its bars, so it stands in signoff/pending with its figures and
-CI reports it as open. The flow part of CI takes about 25 minutes on eight threads, over the
+The mutant draw meets both bars exactly (26 of 30 over all modules and 14 of 20 in control
+logic), with no margin, and the remaining
+survivors are argued in signoff/pending. The flow part of CI takes about 25 minutes on eight threads, over the
 20 minutes that CI aims at.
