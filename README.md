@@ -25,7 +25,7 @@ the clock tree use ideal clocks.
 | trace_clk setup at SS | 1428.57 ps | +522 ps after placement | place-5, 3801603 | met before the tree |
 | hold, SS and FF, 8 ps | no violation | -13 ps before the tree | place-5, 3801603 | open, repaired at the tree stage |
 | throughput | at most 2.0 mesh cycles per request | 1.987 | bench workload, 0e7f7b2 | met |
-| mutants | 26 of 30 overall, 14 of 20 in control | 26 of 30, 14 of 20 | signoff mutants, this commit | met, no margin |
+| mutants | 26 of 30 overall, 14 of 20 in control | 26 of 30, 14 of 20 | signoff mutants, 6f9743a | met, no margin |
 | SLVT share | at most 28% of cells | 8.0% | place-5, 3801603 | met at placement |
 | flops behind clock gates | at least 90% | 98.5% | place-5, 3801603 | met at placement |
 | outline | height 1.3 x width, 53% utilization | core 1.299, 53.13% | place-5, 3801603 | die ratio 1.293, open |
