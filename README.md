@@ -75,5 +75,6 @@ is written but has not been run to the end.
 
 The mutant draw meets both bars exactly (26 of 30 over all modules and 14 of 20 in control
 logic), with no margin, and the remaining
-survivors are argued in signoff/pending. The flow part of CI takes about 25 minutes on eight threads, over the
-20 minutes that CI aims at.
+survivors are argued in signoff/pending. `.ci/run` passed in a clean clone of commit 00dce32 with an empty HOME in about 33 minutes
+on eight threads, over the 20 minutes that CI aims at; the flow to detailed placement and
+the early check take most of it.
