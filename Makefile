@@ -14,7 +14,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place_global place cts grt route finish views early check timing image model bench ci signoff clean
+.PHONY: all synth floorplan place_global place cts grt route eco finish views early check timing image model bench ci signoff clean
 
 all: place
 
@@ -29,8 +29,13 @@ GLOBAL_HASH := $(shell echo $(FLOORPLAN_HASH) $(call digest,flow/scan_stitch.tcl
 PLACE_HASH := $(shell echo $(GLOBAL_HASH) $(call digest,flow/check_supply.tcl) | sha256sum | cut -c1-16)
 CTS_HASH := $(shell echo $(PLACE_HASH) $(call digest,flow/config_route.mk flow/cts_prepare.tcl flow/cts.tcl) | sha256sum | cut -c1-16)
 GRT_HASH := $(shell echo $(CTS_HASH) $(call digest,flow/route_layers.tcl) | sha256sum | cut -c1-16)
-ROUTE_HASH := $(shell echo $(GRT_HASH) | sha256sum | cut -c1-16)
-FINISH_HASH := $(shell echo $(ROUTE_HASH) $(call digest,flow/final_prepare.tcl) | sha256sum | cut -c1-16)
+# The detailed router stops after this many iterations, so that a run that does not converge
+# still leaves a routed database, with its markers, for the ECO and the sign-off run. Pass-2's
+# router took 11 to 37 minutes an iteration and had not converged after nine (runs/first_full_pass.rst).
+ROUTE_END_ITERATION := 8
+ROUTE_HASH := $(shell echo $(GRT_HASH) $(ROUTE_END_ITERATION) | sha256sum | cut -c1-16)
+ECO_HASH := $(shell echo $(ROUTE_HASH) $(call digest,flow/eco.tcl flow/eco_capture.tcl flow/final_prepare.tcl) | sha256sum | cut -c1-16)
+FINISH_HASH := $(shell echo $(ECO_HASH) | sha256sum | cut -c1-16)
 
 # SYNTHESIS
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
@@ -87,11 +92,31 @@ $(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 	rm -f $(STAMPS)/route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) do-5_2_route do-5_3_fillcell
+	touch $@
+
+# ECO
+# The last misses are mended on the routed database (flow/eco.tcl), which becomes 5_route.odb:
+# the capture-mode hold misses that flow/eco_capture.tcl lists first, then the flow constraints'
+# own at SS and FF, all with parasitics extracted from the routes. The capture mode is listed
+# again afterwards for the record; sign-off judges it.
+ECO_HOLD_MARGIN := 5
+ECO_RUN = $(ORFS) run ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+eco: $(STAMPS)/eco.$(ECO_HASH)
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/eco.* $(RESULTS)/5_route.odb
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_4_eco_capture \
+		ECO_DB=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco_capture.spef \
+		ECO_LIST=$(RESULTS)/5_4_eco_capture.txt
+	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_LIST=$(RESULTS)/5_4_eco_capture.txt
+	$(ORFS) do-5_route.sdc
+	$(ECO_RUN) RUN_SCRIPT=flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_5_eco_capture_after \
+		ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_5_eco_capture_after.spef \
+		ECO_LIST=$(RESULTS)/5_5_eco_capture_after.txt
 	touch $@
 
 finish: $(STAMPS)/finish.$(FINISH_HASH)
-$(STAMPS)/finish.$(FINISH_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/finish.$(FINISH_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/finish.*
 	$(ORFS) do-finish do-gds
 	touch $@
