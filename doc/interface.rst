@@ -707,20 +707,20 @@ may change only while all resets are asserted.
      - Registers at their reset values, the engine disarmed, both links in STOP. The shadow
        clear takes the first 256 mesh cycles. The receive link is acknowledged once
        ``chi_rxlinkactivereq`` is seen. APB accesses whose access
-       phase is sampled in the first two or three ``apb_clk`` cycles still end with PSLVERR,
+       phase is sampled in the first three or four ``apb_clk`` cycles still end with PSLVERR,
        and later ones are served.
    * - ``trace_rst_n``
      - ``trace_ready`` low. The FIFO is emptied on both sides and its words are lost. The
        mesh side carries on. If a record was lost, the next record fails the sequence check
        and the replay stops with ``seq_error``. If the loss fell inside a data record, the
        decoder takes the next words as its beats.
-     - ``trace_ready`` rises no earlier than three ``trace_clk`` cycles after release, and
+     - ``trace_ready`` rises no earlier than four ``trace_clk`` cycles after release, and
        only if the engine is armed.
    * - ``apb_rst_n``
      - ``apb_pready`` low. An access in progress is lost without a response. The registers
        and the replay are untouched.
      - An access that is already in its access phase is held with ``apb_pready`` low until the
-       slave is out of reset, two or three ``apb_clk`` cycles, and is then served.
+       slave is out of reset, three or four ``apb_clk`` cycles, and is then served.
 
 ``mesh_rst_n`` may be asserted only together with the reset of the mesh stop and of the home
 nodes, because it drops the links mid-transfer. Disarm, not reset, is the way to stop the

@@ -231,7 +231,8 @@ Resets
 
 ``mesh_rst_n``, ``trace_rst_n`` and ``apb_rst_n`` are active low. Each enters a
 ``cre_reset_sync`` on its domain's free root, which asserts asynchronously and releases after
-two edges. In test mode the synchronizer is bypassed to the raw pin. All other registers
+three edges: two synchronizer stages and a domain stage, with the port copy beside the domain
+stage. In test mode the synchronizer is bypassed to the raw pin. All other registers
 reset synchronously, because the ASAP7 scan flip-flops have no reset pin. The port control
 outputs are the output register ANDed with the synchronized reset, so they fall at the
 asserting edge, before any clock.
@@ -255,21 +256,21 @@ handshake, as the derivation below shows.
        edge for the synchronous resets behind it
      - 2 cycles of the domain
    * - ``trace_rst_n``
-     - reset synchronized into the mesh domain (2 mesh edges), mesh-side pointers cleared (1),
+     - reset synchronized into the mesh domain (3 mesh edges), mesh-side pointers cleared (1),
        cleared pointers through both Gray synchronizers (2 edges each side)
-     - 3 trace + 5 mesh cycles, 10.5 ns
+     - 3 trace + 6 mesh cycles, 11.8 ns
    * - ``mesh_rst_n``
-     - reset synchronized into the trace and apb domains (2 edges each), an APB access in
+     - reset synchronized into the trace and apb domains (3 edges each), an APB access in
        flight ended with PSLVERR and its request dropped (1 apb), request low seen on the mesh
        side (2 mesh)
-     - 3 apb + 2 mesh + 3 trace cycles, 36.8 ns
+     - 4 apb + 2 mesh + 4 trace cycles, 48.2 ns
    * - ``apb_rst_n``
      - request dropped (1 apb), seen on the mesh side (2 mesh), acknowledge dropped (1 mesh),
        acknowledge low seen on the apb side (2 apb)
      - 3 apb + 3 mesh cycles, 33.8 ns
 
-The worst case is 37 ns, and we state 100 ns so that one figure serves all three resets with
-a margin of almost three. The counter that stretches the gated root's enable runs after
+The worst case is 48.2 ns, and the specification states 100 ns so that one figure serves all three resets with
+a margin of about two. The counter that stretches the gated root's enable runs after
 release and adds no length. The resets may be asserted in any order and together.
 
 Reset of one domain alone
@@ -838,3 +839,14 @@ the freeze is declared with the first full pass. The outline at 53% utilization 
 frozen netlist is a die of 167.301 x 217.483 um (36,385 um2) around a core of 163.242 x
 213.300 um (34,819 um2), in the table under Floorplan. A later RTL change needs a reason from
 a report, a review or a failing test, and the commit that makes it names that reason.
+
+Changes after the freeze:
+
+- ``cre_reset_sync`` gets a third stage, which drives the domain reset, and the port copy is
+  taken from the second stage beside it. Reason: signoff's crossings check on the pass-2
+  netlist found the first stage feeding both the second stage and the port copy, so a
+  metastable first stage could release the port control outputs one cycle apart from the
+  domain. Driving the ports from the domain reset instead was ruled out by the -361 ps of the
+  earlier placement (runs/place_timing.rst). Each reset now releases one cycle later. The
+  design's bench passed all its runs on the changed RTL (``signoff run --only
+  lock,design,bench``).
