@@ -80,7 +80,26 @@ puts "Capture-mode hold: $listed endpoints, $inserted buffers"
 # FLOW CONSTRAINTS AT SS AND FF
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin $margin -setup_margin 0
+
+# LEGALIZATION
+# Cells that kept their place and master are locked while the placer legalizes, so only new
+# and resized cells move and the routes of the rest stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN

@@ -25,8 +25,8 @@ wires estimated from placement or global routing are marked as estimates.
 | setup, three modes, SS and FF | 1250 ps and 1428.57 ps, 40 ps uncertainty, 5% OCV | worst +48.1 ps (func and capture, SS) at global route | pass-2, ec0a323 | estimate, not routed |
 | hold, three modes, SS and FF, 8 ps | no violation | -0.6 ps (capture, FF, one APB input), else at least +5.0 ps, at global route | pass-2, ec0a323 | open, estimate |
 | throughput | at most 2.0 mesh cycles per request | 1.987 | bench workload, 0e7f7b2 | met |
-| coverage | 90% of lines and branches | 99.54% lines, 97.64% branches | signoff coverage, d10e27e | met |
-| mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 15 of 20 with the test-mode bench; 26 and 14 by the design's bench | signoff mutants, d10e27e | met |
+| coverage | 90% of lines and branches | 99.54% lines, 97.64% branches | signoff coverage, 310d841 | met |
+| mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 15 of 20 with the test-mode bench; 26 and 14 by the design's bench | signoff mutants, 310d841 | met |
 | gate-level bench | every run on both netlists | 24 of 24 (global-route netlist) | pass-2, ec0a323 | met before detailed routing |
 | SLVT share | at most 28% of cells | 13.17% | pass-2 global route | met |
 | flops behind clock gates | at least 90% | 98.53% | pass-2 global route | met |
