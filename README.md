@@ -37,7 +37,7 @@ wires estimated from placement or global routing are marked as estimates.
 | clock controllers | two pulses per capture, none in the other domain | 12 captures pass in the netlist simulation | pass-2, ec0a323 | met |
 | insertion delay | mesh 350 ps within 40, trace at most 350 | mesh 269 to 412 ps, trace 158 to 220 ps | pass-2 clock tree | mesh open, estimate |
 | clock skew per domain | at most 80 ps | mesh 100 ps, trace 36 ps | pass-2 clock tree | mesh open, estimate |
-| crossings | every crossing by its scheme | reset synchronizers' port copies fail | pass-2, ec0a323 | open |
+| crossings | every crossing by its scheme | 12 of 12 on the placed scan netlist (`signoff run --only crossings` on a copy of the configuration that names 3_place.odb) | pass-3, 310d841 | met at placement |
 | routing | signals M2 to M7, M8 and M9 for power | no global route overflow; detailed route not converged (2,057 after iteration 8) | pass-2 | open |
 | static IR drop | within 3% per rail | not measured | | open |
 | DRC, LVS | clean | not run | | open |
