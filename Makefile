@@ -34,7 +34,9 @@ GRT_HASH := $(shell echo $(CTS_HASH) $(call digest,flow/route_layers.tcl) | sha2
 # router took 11 to 37 minutes an iteration and had not converged after nine (runs/first_full_pass.rst).
 ROUTE_END_ITERATION := 8
 ROUTE_HASH := $(shell echo $(GRT_HASH) $(ROUTE_END_ITERATION) | sha256sum | cut -c1-16)
-ECO_HASH := $(shell echo $(ROUTE_HASH) $(call digest,flow/eco.tcl flow/eco_capture.tcl flow/final_prepare.tcl) | sha256sum | cut -c1-16)
+# ECO = 0 takes the routed database to the finish stage unchanged (see ECO below).
+ECO ?= 1
+ECO_HASH := $(shell echo $(ROUTE_HASH) $(ECO) $(call digest,flow/eco.tcl flow/eco_capture.tcl flow/final_prepare.tcl) | sha256sum | cut -c1-16)
 FINISH_HASH := $(shell echo $(ECO_HASH) | sha256sum | cut -c1-16)
 
 # SYNTHESIS
@@ -100,11 +102,17 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 # the capture-mode hold misses that flow/eco_capture.tcl lists first, then the flow constraints'
 # own at SS and FF, all with parasitics extracted from the routes. The capture mode is listed
 # again afterwards for the record; sign-off judges it.
+# With ECO = 0 the routed database goes on unchanged, for a sign-off run of the router's own
+# result when there is no time for the ECO's detailed route; runs/ says which a run used.
 ECO_HOLD_MARGIN := 5
 ECO_RUN = $(ORFS) run ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 eco: $(STAMPS)/eco.$(ECO_HASH)
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco.* $(RESULTS)/5_route.odb
+ifeq ($(ECO),0)
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc
+else
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_4_eco_capture \
 		ECO_DB=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco_capture.spef \
 		ECO_LIST=$(RESULTS)/5_4_eco_capture.txt
@@ -113,6 +121,7 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	$(ECO_RUN) RUN_SCRIPT=flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_5_eco_capture_after \
 		ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_5_eco_capture_after.spef \
 		ECO_LIST=$(RESULTS)/5_5_eco_capture_after.txt
+endif
 	touch $@
 
 finish: $(STAMPS)/finish.$(FINISH_HASH)

@@ -83,7 +83,8 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; a stage is rebuilt when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stage by stage; a stage is rebuilt when the content of its inputs changes. The router stops after eight iterations (`ROUTE_END_ITERATION`) |
+| `make eco` | hold buffers for the capture-mode misses and repair at SS and FF on the routed, extracted database, then an incremental detailed route (flow/eco.tcl); `ECO=0` passes the routed database on unchanged |
 | `make views` | GDS, abstract LEF, netlist, SPEF, a Liberty model per corner and the mode constraints, in build/views |
 | `make signoff` | the flow to GDS, the views, `signoff run signoff/dunnart_cre.toml` and every own check below |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
