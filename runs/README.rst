@@ -83,7 +83,17 @@ global placer's density overflow until global routing gives its own.
      - 2,057 (router, iteration 8)
      - 21,233 (global route)
      - `first_full_pass.rst`_
+   * - pass-3
+     - GDS and full sign-off (ECO failed, router's result)
+     - +34.6 (signoff, all modes and corners)
+     - 0
+     - -19.0 (shift output hold, FF); -2.6 on registers
+     - 0
+     - 0 (router); 2 M6.W.3 in signoff's drc
+     - 21,400 (final, 15,845 cells and 5,555 macros)
+     - `pass3.rst`_
 
+.. _pass3.rst: pass3.rst
 .. _place_timing.rst: place_timing.rst
 .. _clock_tree_first.rst: clock_tree_first.rst
 .. _first_full_pass.rst: first_full_pass.rst

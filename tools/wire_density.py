@@ -46,7 +46,6 @@ length = [[0.0] * columns for _ in range(tile_rows)]
 
 # WIRE LENGTH PER TILE
 # Each routed segment adds its length to the tile of its centre, summed over M2 to M7.
-shape = odb.dbShape()
 segments = 0
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -54,16 +53,21 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    while shapes.next(shape):
-        if shape.isVia():
-            continue
-        box = shape.getBox()
-        x = (box.xMin() + box.xMax()) // 2 - die.xMin()
-        y = (box.yMin() + box.yMax()) // 2 - die.yMin()
-        length[y // tile][x // tile] += max(box.dx(), box.dy()) / dbu
-        segments += 1
+    # The Python binding has no shape iterator, so the wire is walked path by path.
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                continue
+            box = shape.getBox()
+            x = (box.xMin() + box.xMax()) // 2 - die.xMin()
+            y = (box.yMin() + box.yMax()) // 2 - die.yMin()
+            length[y // tile][x // tile] += max(box.dx(), box.dy()) / dbu
+            segments += 1
 if segments == 0:
     sys.exit("no routed signal wires in " + sys.argv[1])
 

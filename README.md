@@ -8,39 +8,42 @@ clocks (mesh 800 MHz, trace 700 MHz, APB 100 MHz) with a scan clock, two on-chip
 controllers and three modes (func, shift, capture), holds nine SRAM macros, and is built flat
 in ASAP7 from RTL to GDS.
 
-<img src="runs/pass2_grt.png" width="240" alt="globally routed dunnart_cre, run pass-2">
+<img src="runs/pass3_routing.png" width="240" alt="routed dunnart_cre, run pass-3">
 
-The design is **not signed off**. The RTL is frozen at commit 0e7f7b2 (doc/plan.rst), and it has been taken through the
-clock tree and global routing (run pass-2), with no setup violation and no overflow at global
-route, but detailed routing had not converged when the last session closed, so there is no
-GDS and the full sign-off run has not been made. Open items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 0e7f7b2 with one later change
+for a crossings finding (commit 310d841, doc/plan.rst). Run pass-3 took it to GDS with no
+detailed-route violation, and the full `signoff run` in all three modes at SS, TT and FF
+ended `SIGNOFF FAIL`: 23 checks pass, and rtl, drc, slack, clocks and electrical fail, each
+item listed in `signoff/pending` (runs/pass3.rst). The ECO stage crashed in its detailed
+route, so the signed-off database is the router's own result.
 
 ## Targets
 
-Figures name their run (records in `runs/`) and commit. Slow corner is ASAP7 SS. Figures from
-wires estimated from placement or global routing are marked as estimates.
+Figures name their run (records in `runs/`) and commit. Slow corner is ASAP7 SS.
 
 | target | specification | measured | run, commit | status |
 |---|---|---|---|---|
-| setup, three modes, SS and FF | 1250 ps and 1428.57 ps, 40 ps uncertainty, 5% OCV | worst +48.1 ps (func and capture, SS) at global route | pass-2, ec0a323 | estimate, not routed |
-| hold, three modes, SS and FF, 8 ps | no violation | -0.6 ps (capture, FF, one APB input), else at least +5.0 ps, at global route | pass-2, ec0a323 | open, estimate |
-| throughput | at most 2.0 mesh cycles per request | 1.987 | bench workload, 0e7f7b2 | met |
+| setup, three modes, SS, TT and FF | 1250 ps and 1428.57 ps, 40 ps uncertainty, 5% OCV | worst +34.6 ps | pass-3 signoff, 33af9c4 | met |
+| hold, three modes, SS, TT and FF | no violation | -2.6 ps on registers (func, capture FF), -5.7 ps (shift FF), output hold -19.0 ps (shift FF, scan_out) | pass-3 signoff, 33af9c4 | open |
+| throughput | at most 2.0 mesh cycles per request | 1.987 | signoff bench, 310d841 | met |
 | coverage | 90% of lines and branches | 99.54% lines, 97.64% branches | signoff coverage, 310d841 | met |
 | mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 15 of 20 with the test-mode bench; 26 and 14 by the design's bench | signoff mutants, 310d841 | met |
-| gate-level bench | every run on both netlists | 24 of 24 (global-route netlist) | pass-2, ec0a323 | met before detailed routing |
-| SLVT share | at most 28% of cells | 13.17% | pass-2 global route | met |
-| flops behind clock gates | at least 90% | 98.53% | pass-2 global route | met |
-| idle power | at most 15% of full load, TT | 5.6% (1.90 against 34.20 mW) | pass-2 global route | estimate |
-| outline | height 1.3 x width, 53% utilization | die 167.301 x 217.483 um (1.300), 53.2% | pass-2, ec0a323 | met |
-| placed instances | about 50,000 | 77,127 at placement, 92,605 at global route | pass-2, ec0a323 | over, see runs/sizing.rst |
-| scan | 16 balanced chains, no mixed domains | 13 x 1,372, 1,373, 293, 67; shift simulation passes | pass-2, ec0a323 | met |
-| clock controllers | two pulses per capture, none in the other domain | 12 captures pass in the netlist simulation | pass-2, ec0a323 | met |
-| insertion delay | mesh 350 ps within 40, trace at most 350 | mesh 269 to 412 ps, trace 158 to 220 ps | pass-2 clock tree | mesh open, estimate |
-| clock skew per domain | at most 80 ps | mesh 100 ps, trace 36 ps | pass-2 clock tree | mesh open, estimate |
-| crossings | every crossing by its scheme | 12 of 12 on the placed scan netlist (`signoff run --only crossings` on a copy of the configuration that names 3_place.odb) | pass-3, 310d841 | met at placement |
-| routing | signals M2 to M7, M8 and M9 for power | no global route overflow; detailed route not converged (2,057 after iteration 8) | pass-2 | open |
-| static IR drop | within 3% per rail | not measured | | open |
-| DRC, LVS | clean | not run | | open |
+| gate-level bench | every run on both netlists | 24 of 24 on the final netlist | pass-3 signoff | met |
+| RTL against final netlist | equivalent | synthesis to final passes (equiv); RTL to final fails on 33 outputs, unmatched registers not analysed | pass-3 signoff | open |
+| SLVT share | at most 28% of cells | 13.10% | pass-3 final, make vt-share | met |
+| flops behind clock gates | at least 90% | 98.50% | pass-3 final, make gating-share | met |
+| idle power | at most 15% of full load, TT | 5.54% (1.902 against 34.302 mW, extracted) | pass-3 final, make idle-power | met |
+| outline | height 1.3 x width, 53% utilization | die 167.301 x 217.483 um (1.300) | pass-3 | met |
+| placed instances | about 50,000 | 92,892 standard cells and 5,720 taps at the end | pass-3 | over, see runs/sizing.rst |
+| scan | 16 balanced chains, no mixed domains | 13 x 1,372, 1,373, 293, 67; shift simulation passes | pass-3 final | met |
+| clock controllers | two pulses per capture, none in the other domain | 12 captures pass in the netlist simulation | pass-3 final | met |
+| insertion delay | mesh 350 ps within 40, trace at most 350 | mesh 257.6 to 401.4 ps, trace 163.1 to 230.6 ps (extracted, SS) | pass-3 final, make clock-tree | mesh open |
+| clock skew per domain | at most 80 ps | mesh 104.4 ps, trace 39.4 ps | pass-3 final, make clock-tree | mesh open |
+| clock and signal slew | 60 ps clock, 320 ps signal | 5 clock pins at 87.3 ps (TT); 135 SE pins up to 366 ps (SS) | pass-3 signoff | open |
+| crossings | every crossing by its scheme | 12 of 12 | pass-3 signoff, 310d841 | met |
+| routing | signals M2 to M7, M8 and M9 for power | 0 router violations after 7 iterations; signoff routing passes | pass-3 | met |
+| static IR drop | within 3% per rail | signoff ir passes; flow report 1.14% VDD, 1.09% VSS | pass-3 | met |
+| DRC, LVS | clean | DRC: 2 M6.W.3 markers in 75 of 374 windows; LVS passes | pass-3 signoff | DRC open |
 
 ## Layout of the repository
 
@@ -95,5 +98,6 @@ Outside CI:
 | `make vt-share`, `gating-share` | SLVT share of cells and share of flip-flops behind a clock gate |
 | `make model` | the Murphi models |
 
-`make views`, `make signoff` and the own checks' extraction of a routed database are written
-but have not run to the end, because no routed database exists yet.
+`make views` and the own checks ran on run pass-3's final database. `make signoff` as one
+command has not been run from a clean checkout; its parts were run one after another in
+pass-3 (runs/pass3.rst).
