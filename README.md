@@ -15,7 +15,7 @@ for a crossings finding (commit 310d841, doc/plan.rst). Run pass-3 took it to GD
 detailed-route violation, and the full `signoff run` in all three modes at SS, TT and FF
 ended `SIGNOFF FAIL`: 23 checks pass, and rtl, drc, slack, clocks and electrical fail, each
 item listed in `signoff/pending` (runs/pass3.rst). The ECO stage crashed in its detailed
-route, so the signed-off database is the router's own result.
+route, so the database that the sign-off run judged is the router's own result.
 
 ## Targets
 
