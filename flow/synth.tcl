@@ -10,6 +10,13 @@ select -set mode_flops cre_occ*/w:shift_q cre_occ*/w:capture_q %u %ci1 cre_occ*/
 select -assert-count 4 @mode_flops
 setattr -set keep 1 @mode_flops
 
+# ARRAYS
+# Unpacked arrays arrive as memories. Each word becomes its own register here, before
+# synthesis can merge the write ports into one wide word, so that registers keep the RTL's
+# names (state_q[5][1], not a bit of one merged word).
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
