@@ -1,30 +1,41 @@
 source /opt/signoff/sdc.tcl
 
+# HOLD MARGIN ON THE PORTS
+# Extra hold required at the ports, in ps. It is zero in the sign-off modes. The flow sets it
+# (dunnart_cre_flow.sdc), so that its hold repair also covers shift mode, where every port
+# counts from the mean arrival of all registers, and the change from estimated wires to
+# extracted ones.
+foreach group {chi_in chi_out trace_in trace_out apb_in apb_out} {
+  if {![info exists port_hold_extra($group)]} {
+    set port_hold_extra($group) 0
+  }
+}
+
 # CHI PORT
 set chi_reference [at_mean_arrival $port_clock(chi)]
 set chi_inputs [get_ports -filter "direction == input" chi_*]
 set chi_outputs [get_ports -filter "direction == output" chi_*]
 set_input_delay -max 560 {*}$chi_reference $chi_inputs
-set_input_delay -min 0 {*}$chi_reference $chi_inputs
+set_input_delay -min [expr {-$port_hold_extra(chi_in)}] {*}$chi_reference $chi_inputs
 set_output_delay -max 560 {*}$chi_reference $chi_outputs
-set_output_delay -min 0 {*}$chi_reference $chi_outputs
+set_output_delay -min [expr {-$port_hold_extra(chi_out)}] {*}$chi_reference $chi_outputs
 
 # TRACE STREAM
 set trace_reference [at_mean_arrival $port_clock(trace)]
 set trace_inputs [get_ports {trace_valid trace_data*}]
 set_input_delay -max 700 {*}$trace_reference $trace_inputs
-set_input_delay -min 0 {*}$trace_reference $trace_inputs
+set_input_delay -min [expr {-$port_hold_extra(trace_in)}] {*}$trace_reference $trace_inputs
 set_output_delay -max 640 {*}$trace_reference [get_ports trace_ready]
-set_output_delay -min 0 {*}$trace_reference [get_ports trace_ready]
+set_output_delay -min [expr {-$port_hold_extra(trace_out)}] {*}$trace_reference [get_ports trace_ready]
 
 # APB
 set apb_reference [at_mean_arrival $port_clock(apb)]
 set apb_inputs [get_ports -filter "direction == input" apb_p*]
 set apb_outputs [get_ports -filter "direction == output" apb_p*]
 set_input_delay -max 4500 {*}$apb_reference $apb_inputs
-set_input_delay -min 0 {*}$apb_reference $apb_inputs
+set_input_delay -min [expr {-$port_hold_extra(apb_in)}] {*}$apb_reference $apb_inputs
 set_output_delay -max 4500 {*}$apb_reference $apb_outputs
-set_output_delay -min 0 {*}$apb_reference $apb_outputs
+set_output_delay -min [expr {-$port_hold_extra(apb_out)}] {*}$apb_reference $apb_outputs
 
 # SCAN AND TEST PINS
 # Where scan_clk reaches only the falling-edge mode flops, the mode gives the clock edge as

@@ -16,6 +16,48 @@ set_case_analysis 1 [get_pins -of_objects $clock_muxes -filter "lib_pin_name == 
 array set port_clock {chi mesh_clk trace trace_clk apb apb_clk}
 set test_reference {-clock scan_clk}
 
+# SHIFT-MODE HOLD AT THE PORTS
+# In shift every register runs on scan_clk, and every port counts from the mean arrival of
+# all registers, while here each port counts from its own domain's mean. After the tree the
+# mean over all registers is estimated from the three domains' means, weighted by their
+# register counts, at each corner. An input of a domain whose mean is later than that, or an
+# output of one whose mean is earlier, then needs the difference as extra hold, so the flow's
+# hold repair covers shift too. Run pass-3 missed hold in shift by 5.7 ps at the CHI inputs,
+# 5.2 ps at the APB outputs and 19.0 ps at the scan outputs. On top of that, each port keeps
+# a margin for the change from estimated wires to extracted ones, which cost the CHI inputs
+# 7.6 ps in run pass-3.
+set port_hold_margin 10
+set shift_mean_latest 0.0
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source /opt/signoff/sdc.tcl
+  set domain_clocks {chi mesh_clk trace trace_clk apb apb_clk}
+  set all_registers_count 0
+  foreach {group clock} $domain_clocks {
+    set domain_registers($clock) [llength [all_registers -clock $clock]]
+    incr all_registers_count $domain_registers($clock)
+    set port_extra_in($group) 0.0
+    set port_extra_out($group) 0.0
+  }
+  lassign [::clock_arrival::measure mesh_clk] name pins means
+  foreach corner [dict keys $means] {
+    set shift_mean 0.0
+    foreach {group clock} $domain_clocks {
+      set domain_mean($clock) [mean_clock_arrival $clock $corner]
+      set shift_mean [expr {$shift_mean + $domain_mean($clock) * $domain_registers($clock) / double($all_registers_count)}]
+    }
+    set shift_mean_latest [expr {max($shift_mean_latest, $shift_mean)}]
+    foreach {group clock} $domain_clocks {
+      set port_extra_in($group) [expr {max($port_extra_in($group), $domain_mean($clock) - $shift_mean)}]
+      set port_extra_out($group) [expr {max($port_extra_out($group), $shift_mean - $domain_mean($clock))}]
+    }
+    puts "Port hold at $corner: shift mean [format %.1f $shift_mean] ps, mesh [format %.1f $domain_mean(mesh_clk)], trace [format %.1f $domain_mean(trace_clk)], apb [format %.1f $domain_mean(apb_clk)]"
+  }
+  foreach {group clock} $domain_clocks {
+    set port_hold_extra(${group}_in) [expr {$port_extra_in($group) + $port_hold_margin}]
+    set port_hold_extra(${group}_out) [expr {$port_extra_out($group) + $port_hold_margin}]
+  }
+}
+
 source constraints/dunnart_cre_budgets.sdc
 
 # FREE TEST PINS
@@ -27,6 +69,13 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # bound and keeps its hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
 # The scan outputs are captured on scan_clk by the tester, while the flow times the chains on
-# the PLL clocks.
+# the PLL clocks. In shift they count from the mean arrival of all registers, so after the
+# tree their hold is that mean at the latest corner plus the port margin, as a minimum delay
+# from the launching clock's edge with its latency. Before the tree no hold is repaired, and
+# the hold check is cut.
 set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_min_delay [expr {$shift_mean_latest + $port_hold_margin}] -to [get_ports scan_out*]
+} else {
+  set_false_path -hold -to [get_ports scan_out*]
+}

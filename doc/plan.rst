@@ -498,10 +498,26 @@ The tree is built by the flow in these steps, before and after the tree builder
 - The macros' clock pins are taken off before the tree and joined to the nearest leaf of
   their register tree after it, because the tree builder would otherwise give them a tree of
   their own that reaches them well ahead of the registers.
+- The ungated registers on each mesh tree net get a buffer of their own, which stands in for
+  the unit gate's delay. In run pass-3 the gated mesh registers arrived 29 ps after the
+  ungated ones on average at SS, most of the 104 ps of skew. The tree builder hangs some
+  registers on inner nets of the tree, so every net of the tree counts, not only the leaves.
+- Each unit gate, ungated registers' buffer and macro clock pin of the mesh tree is a group
+  of registers with one arrival. Groups more than 15 ps before the median group get a buffer
+  ahead of them, one for the early loads of each net, in two rounds. Run pass-3's gates
+  arrived from 350 to 401 ps at SS (p5 to maximum), each gate's registers within 1 ps of each
+  other, so the spread lies between the groups.
 - Each mesh root gets a chain of buffers after its mux to bring its mean arrival to 350 ps
   if it comes in early, and the earlier trace root is delayed to the later one.
-- Every clock net that drives the tree's own buffers gets a rule of double width and spacing
-  on M6 and M7. Clock nets are routed on M4 to M7.
+- A second BUFx12f beside each controller ends the trunk from the pin, so that the
+  controller's own flip-flops do not sit at the end of the long wire (87 ps of clock slew at
+  TT in run pass-3, against 60).
+- Each unit gate's test enable comes from the nearest scan_en leaf inverter, because a split
+  gate otherwise keeps the leaf net of the gate it was cloned from (0.366 ns of slew at SS on
+  such a net in run pass-3, against 0.32).
+- Every clock net that drives the tree's own buffers gets a rule of triple width and double
+  spacing on M6 and M7. The width is an odd multiple of the minimum, because the rules M6.W.3
+  and M7.W.3 forbid even multiples. Clock nets are routed on M4 to M7.
 
 The plan put the trunk on M6 and M7. The router counts every clock net that ends on a unit
 gate as trunk, because a gate is not a register, and kept on M6 and M7 the via stacks down to
@@ -509,7 +525,7 @@ the gates overflowed those layers. Clock nets are therefore routed on M4 to M7, 
 rule marks the trunk on M6 and M7. Widened on M4 and M5 too, the trunk broke the
 rectangle-only rule at the buffers' pins (runs/first_full_pass.rst).
 
-We reached this structure over four trials on the first pass's placement, with wires
+The first four steps came from four trials on the first pass's placement, with wires
 estimated from placement at SS (runs/clock_tree_first.rst):
 
 ===============================================  =============  ============  ============

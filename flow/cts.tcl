@@ -27,6 +27,32 @@ proc tree_leaf_buffers {root_name} {
   return $leaves
 }
 
+# Every net of a root's tree, down through the tree builder's buffers and the balance
+# buffers below. The builder hangs some registers on inner nets of the tree too, not only on
+# its leaves.
+proc tree_nets {root_name} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [$block findNet $root_name]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(clkbuf|mesh_balance_)} [$inst getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set block [ord::get_db_block]
 foreach record $::macro_clock_pins {
   lassign $record inst_name pin_name root_name
@@ -49,6 +75,45 @@ foreach record $::macro_clock_pins {
   }
   $iterm connect $best_net
   puts "$inst_name/$pin_name on [$best_net getName], [expr {$best_distance / 1000.0}] um from its driver"
+}
+
+# UNGATED REGISTERS
+# A register behind a unit gate sits one gate below a net of the tree, an ungated one
+# directly on the net. In run pass-3 that put the gated mesh registers 29 ps after the
+# ungated ones at SS (364.6 against 335.6 ps on average, make clock-tree), most of the 104 ps
+# of skew. The ungated registers on each mesh tree net get a buffer of their own, which stands
+# in for the gate's delay. Macros stay on the net: they arrived with the gated registers.
+proc delay_ungated {root_name} {
+  set inserted 0
+  set index 0
+  foreach net [tree_nets $root_name] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock]
+          || [regexp {^(ICG|BUF|INV|HB)} [$master getName]]} {
+        continue
+      }
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set cell [expr {[llength $pins] <= 8 ? "BUFx4_ASAP7_75t_SL" : "BUFx6f_ASAP7_75t_SL"}]
+    set name "${root_name}_ungated_$index"
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins \
+      -buffer_name $name -net_name ${name}_net
+    incr index
+    incr inserted [llength $pins]
+  }
+  puts "Root $root_name: $inserted ungated registers behind $index buffers"
+}
+# The macro pins above changed the netlist behind the estimator's back, so the parasitics are
+# estimated again before any buffer goes in.
+estimate_parasitics -placement
+foreach root {mesh_clk_gated mesh_clk_free} {
+  delay_ungated $root
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -97,6 +162,73 @@ proc mean_arrival {root_name} {
   return [expr {$total / [llength $sinks]}]
 }
 
+# BALANCE
+# The tree builder leaves its sinks apart: in run pass-3 the unit gates' registers arrived
+# from 350 to 401 ps at SS (p5 to max, make clock-tree), each gate's registers within 1 ps of
+# each other, so the spread lies between the gates. Each load of a mesh tree net that is a
+# unit gate, an ungated registers' buffer or a macro clock pin counts as one group, with the
+# mean arrival of the registers behind it. Groups more than 15 ps before the median group of
+# the domain get a buffer ahead of them, about 15 ps at SS, one for the early loads of each
+# net. Two rounds, each after a new estimate.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc group_arrivals {roots} {
+  set groups {}
+  foreach root $roots {
+    foreach net [tree_nets $root] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$master isBlock]} {
+          set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        } elseif {[string match ICG* [$master getName]]} {
+          set below [[$inst findITerm GCLK] getNet]
+        } elseif {[string match *_ungated_* [$inst getName]]} {
+          set below [[$inst findITerm Y] getNet]
+        } else {
+          continue
+        }
+        if {![$master isBlock]} {
+          if {$below eq "NULL" || [llength [root_sinks [$below getName]]] == 0} {
+            continue
+          }
+          set arrival [mean_arrival [$below getName]]
+        }
+        lappend groups [list $net $pin_name $arrival]
+      }
+    }
+  }
+  return $groups
+}
+for {set round 0} {$round < 2} {incr round} {
+  set groups [group_arrivals {mesh_clk_gated mesh_clk_free}]
+  set group_median [median [lmap group $groups {lindex $group 2}]]
+  set early [dict create]
+  foreach group $groups {
+    lassign $group net pin_name arrival
+    if {$arrival < $group_median - 15.0} {
+      dict lappend early [$net getName] [get_pins $pin_name]
+    }
+  }
+  set delayed 0
+  set index 0
+  dict for {net_name pins} $early {
+    set name "mesh_balance_${round}_$index"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net_name -load_pins $pins \
+      -buffer_name $name -net_name ${name}_net
+    incr delayed [llength $pins]
+    incr index
+  }
+  estimate_parasitics -placement
+  puts "Balance round $round: [llength $groups] mesh groups, median [format %.1f $group_median] ps, $delayed delayed behind $index buffers"
+}
+
 set buffer_delay 24.0
 set trace_target [expr {max([mean_arrival trace_clk_gated], [mean_arrival trace_clk_free])}]
 foreach {root target} [list mesh_clk_gated 350.0 mesh_clk_free 350.0 trace_clk_gated $trace_target trace_clk_free $trace_target] {
@@ -121,12 +253,15 @@ detailed_placement
 check_placement -verbose
 
 # CLOCK TRUNK RULE
-# The trunk, every clock net that drives the tree's own buffers, gets double width and
-# spacing on M6 and M7 to keep its resistance and coupling low on the long runs. The buffers
-# that the tree builder adds as dummy loads drive nothing and do not count. Below M6 the rule
+# The trunk, every clock net that drives the tree's own buffers, gets triple width and
+# double spacing on M6 and M7 to keep its resistance and coupling low on the long runs. The
+# width is an odd multiple of the minimum, because the rules M6.W.3 and M7.W.3 forbid even
+# multiples (run pass-3's double width left two M6.W.3 markers). The buffers
+# that the tree builder adds as dummy loads drive nothing and do not count, nor do the
+# buffers of the ungated registers and of the leaf balance, which sit at the leaves. Below M6 the rule
 # keeps the default width, because double-width M4 and M5 wires at the buffers' pins broke
 # the rectangle-only rule (2,477 of the router's 2,786 markers after five iterations).
-create_ndr -name clock_trunk -width "*2" -spacing "*2"
+create_ndr -name clock_trunk -width "*3" -spacing "*2"
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 foreach layer [[ord::get_db_tech] getLayers] {
   set layer_rule [$trunk_rule getLayerRule $layer]
@@ -144,7 +279,7 @@ foreach net [[ord::get_db_block] getNets] {
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
-        && [[$load findITerm Y] getNet] ne "NULL"} {
+        && ![regexp {_(ungated|balance)} [$load getName]] && [[$load findITerm Y] getNet] ne "NULL"} {
       assign_ndr -ndr clock_trunk -net [$net getName]
       incr trunk_nets
       break

@@ -100,6 +100,46 @@ foreach gate $unit_gates {
 global_connect
 puts "Unit clock gates: [llength $unit_gates] split into [expr {[llength $unit_gates] + $new_gates}]"
 
+# TEST ENABLE OF THE GATES
+# A split gate keeps the scan_en leaf net of the gate it was cloned from, whose inverter may
+# now be far away: in run pass-3 one leaf inverter drove 82 pins over a wide area and its SE
+# pins reached 0.366 ns at SS, against 0.32. Each gate, clone or not, takes the leaf net of
+# the nearest leaf inverter instead.
+set leaf_inverters {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_leaf_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend leaf_inverters [list [[$inst findITerm Y] getNet] $x $y]
+  }
+}
+if {[llength $leaf_inverters] == 0} {
+  error "no scan_en leaf inverters found"
+}
+set moved_enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  lassign [$inst getLocation] x y
+  set best_net NULL
+  set best_distance 1e18
+  foreach record $leaf_inverters {
+    lassign $record net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  if {[$enable getNet] ne $best_net} {
+    $enable disconnect
+    $enable connect $best_net
+    incr moved_enables
+  }
+}
+puts "Unit clock gates whose test enable moved to a nearer leaf net: $moved_enables"
+
 # CLOCK INPUTS
 # Each PLL clock input gets a strong buffer at its pin, which drives the trunk to its
 # controller, so the trunk is not built as a tree of its own.
@@ -145,5 +185,25 @@ foreach {controller root} {u_occ_mesh mesh_clk_gated u_occ_trace trace_clk_gated
     }
   }
   puts "Controller $controller: $moved cells moved to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+  set controller_location($controller) [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The trunk from each clock input crosses the core to its controller. In run pass-3 the
+# controller's own flip-flops, at the far end of that wire, saw 87 ps of clock slew at TT,
+# against 60. A second strong buffer beside the controller drives its cells over short wires.
+# The trunk is found from the pin, because insert_buffer appends a number to the names given.
+foreach {port controller} {mesh_clk u_occ_mesh trace_clk u_occ_trace} {
+  set trunk NULL
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ${port}_input* [$inst getName]]} {
+      set trunk [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$trunk eq "NULL"} {
+    error "no input buffer found on $port"
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$trunk getName] \
+    -location $controller_location($controller) -buffer_name ${port}_local -net_name ${port}_local
 }
 detailed_placement
