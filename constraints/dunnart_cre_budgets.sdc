@@ -5,9 +5,9 @@ source /opt/signoff/sdc.tcl
 # (dunnart_cre_flow.sdc), so that its hold repair also covers shift mode, where every port
 # counts from the mean arrival of all registers, and the change from estimated wires to
 # extracted ones.
-foreach group {chi_in chi_out trace_in trace_out apb_in apb_out} {
-  if {![info exists port_hold_extra($group)]} {
-    set port_hold_extra($group) 0
+foreach port_group {chi_in chi_out trace_in trace_out apb_in apb_out} {
+  if {![info exists port_hold_extra($port_group)]} {
+    set port_hold_extra($port_group) 0
   }
 }
 

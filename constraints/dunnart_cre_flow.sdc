@@ -26,35 +26,38 @@ set test_reference {-clock scan_clk}
 # 5.2 ps at the APB outputs and 19.0 ps at the scan outputs. On top of that, each port keeps
 # a margin for the change from estimated wires to extracted ones, which cost the CHI inputs
 # 7.6 ps in run pass-3.
+# The timer reads this file in its caller's scope, so these variables carry names that the
+# scripts reading it do not use (a loop variable named corner once overwrote the clock-tree
+# check's own).
 set port_hold_margin 10
 set shift_mean_latest 0.0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   source /opt/signoff/sdc.tcl
   set domain_clocks {chi mesh_clk trace trace_clk apb apb_clk}
   set all_registers_count 0
-  foreach {group clock} $domain_clocks {
-    set domain_registers($clock) [llength [all_registers -clock $clock]]
-    incr all_registers_count $domain_registers($clock)
-    set port_extra_in($group) 0.0
-    set port_extra_out($group) 0.0
+  foreach {flow_group flow_clock} $domain_clocks {
+    set domain_registers($flow_clock) [llength [all_registers -clock $flow_clock]]
+    incr all_registers_count $domain_registers($flow_clock)
+    set port_extra_in($flow_group) 0.0
+    set port_extra_out($flow_group) 0.0
   }
-  lassign [::clock_arrival::measure mesh_clk] name pins means
-  foreach corner [dict keys $means] {
-    set shift_mean 0.0
-    foreach {group clock} $domain_clocks {
-      set domain_mean($clock) [mean_clock_arrival $clock $corner]
-      set shift_mean [expr {$shift_mean + $domain_mean($clock) * $domain_registers($clock) / double($all_registers_count)}]
+  lassign [::clock_arrival::measure mesh_clk] flow_clock_name flow_clock_pins flow_means
+  foreach flow_corner [dict keys $flow_means] {
+    set flow_shift_mean 0.0
+    foreach {flow_group flow_clock} $domain_clocks {
+      set domain_mean($flow_clock) [mean_clock_arrival $flow_clock $flow_corner]
+      set flow_shift_mean [expr {$flow_shift_mean + $domain_mean($flow_clock) * $domain_registers($flow_clock) / double($all_registers_count)}]
     }
-    set shift_mean_latest [expr {max($shift_mean_latest, $shift_mean)}]
-    foreach {group clock} $domain_clocks {
-      set port_extra_in($group) [expr {max($port_extra_in($group), $domain_mean($clock) - $shift_mean)}]
-      set port_extra_out($group) [expr {max($port_extra_out($group), $shift_mean - $domain_mean($clock))}]
+    set shift_mean_latest [expr {max($shift_mean_latest, $flow_shift_mean)}]
+    foreach {flow_group flow_clock} $domain_clocks {
+      set port_extra_in($flow_group) [expr {max($port_extra_in($flow_group), $domain_mean($flow_clock) - $flow_shift_mean)}]
+      set port_extra_out($flow_group) [expr {max($port_extra_out($flow_group), $flow_shift_mean - $domain_mean($flow_clock))}]
     }
-    puts "Port hold at $corner: shift mean [format %.1f $shift_mean] ps, mesh [format %.1f $domain_mean(mesh_clk)], trace [format %.1f $domain_mean(trace_clk)], apb [format %.1f $domain_mean(apb_clk)]"
+    puts "Port hold at $flow_corner: shift mean [format %.1f $flow_shift_mean] ps, mesh [format %.1f $domain_mean(mesh_clk)], trace [format %.1f $domain_mean(trace_clk)], apb [format %.1f $domain_mean(apb_clk)]"
   }
-  foreach {group clock} $domain_clocks {
-    set port_hold_extra(${group}_in) [expr {$port_extra_in($group) + $port_hold_margin}]
-    set port_hold_extra(${group}_out) [expr {$port_extra_out($group) + $port_hold_margin}]
+  foreach {flow_group flow_clock} $domain_clocks {
+    set port_hold_extra(${flow_group}_in) [expr {$port_extra_in($flow_group) + $port_hold_margin}]
+    set port_hold_extra(${flow_group}_out) [expr {$port_extra_out($flow_group) + $port_hold_margin}]
   }
 }
 

@@ -866,3 +866,11 @@ Changes after the freeze:
   earlier placement (runs/place_timing.rst). Each reset now releases one cycle later. The
   design's bench passed all its runs on the changed RTL (``signoff run --only
   lock,design,bench``).
+
+Flow changes after the freeze leave the RTL as it is but change the netlist:
+
+- Synthesis maps each unpacked array to one register a word before it can merge the write
+  ports (commit eda7b13). Reason: the rtl check of run pass-3 paired registers by the merged
+  names and failed on 3,347 registers. The netlist has 77,635 cells (16,885 um2) against
+  77,822 (16,908 um2) before, and run pass-4's die at 53% is 167.202 x 217.354 um
+  (36,342 um2).

@@ -93,7 +93,18 @@ global placer's density overflow until global routing gives its own.
      - 21,400 (final, 15,845 cells and 5,555 macros)
      - `pass3.rst`_
 
+   * - pass-4
+     - GDS and full sign-off (no ECO, router's result)
+     - +22.8 (signoff, all modes and corners)
+     - 0
+     - -1.1 (scan hops, FF)
+     - 0
+     - 0 (router and signoff's drc)
+     - 21,314 (final, 15,759 cells and 5,555 macros)
+     - `pass4.rst`_
+
 .. _pass3.rst: pass3.rst
+.. _pass4.rst: pass4.rst
 .. _place_timing.rst: place_timing.rst
 .. _clock_tree_first.rst: clock_tree_first.rst
 .. _first_full_pass.rst: first_full_pass.rst
