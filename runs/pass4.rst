@@ -98,8 +98,11 @@ too, not judged); clock slew is 54.6 ps at most at TT. What remains is listed::
 The slew misses are on the same pins in every mode (104 at TT, 109 at FF), all on scan_en
 leaf nets. Pass-4 gave each unit gate the nearest leaf's net, which put up to 150 pins on
 one leaf inverter (scan_en_leaf_net_163, INVx11), and the flow's repair, with estimated
-wires, saw no violation there. Pass-3 had 135 pins at 0.366 ns. No sign-off run with the four
-rows removed has been made, so the OPEN verdict that they should then give is not shown.
+wires, saw no violation there. Pass-3 had 135 pins at 0.366 ns. A second full run on the same
+database with the four rows removed (``signoff run signoff/dunnart_cre.toml -j 7 --out
+build/signoff_verify`` at commit cea55f9) ended ``SIGNOFF OPEN``: 27 checks passed (rtl,
+drc, clocks and record among them, record within 2% of this run's figures); open: slack,
+electrical; not applicable: frozen, antenna, rebuilt, levels, faults.
 
 Worst slack in ps from the run's figures (``setup_slack_MODE_CORNER_ns``,
 ``hold_slack_MODE_CORNER_ns``)::

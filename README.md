@@ -16,8 +16,9 @@ detailed-route violation, and the full `signoff run` in all three modes at SS, T
 ended `SIGNOFF FAIL` (runs/pass4.rst): 23 checks pass; rtl, drc and clocks failed only on
 pending rows with nothing left under them, which are now removed; hold misses by 1.1 ps at FF
 on scan hops, and 330 scan-enable pins exceed the slew limit. Both are listed in
-`signoff/pending`. No sign-off run has been made since those rows were removed, so its
-verdict is not known. The ECO stage does not work (its detailed route crashes), so the
+`signoff/pending`. A second full run on the same database, after those rows were removed
+(`signoff run signoff/dunnart_cre.toml -j 7 --out build/signoff_verify`, commit cea55f9),
+ended `SIGNOFF OPEN`: 27 checks pass, and slack and electrical are open. The ECO stage does not work (its detailed route crashes), so the
 database judged is the router's own result.
 
 ## Targets
