@@ -37,7 +37,7 @@ ROUTE_END_ITERATION := 8
 ROUTE_HASH := $(shell echo $(GRT_HASH) $(ROUTE_END_ITERATION) | sha256sum | cut -c1-16)
 # ECO = 0 takes the routed database to the finish stage unchanged (see ECO below).
 ECO ?= 1
-ECO_HASH := $(shell echo $(ROUTE_HASH) $(ECO) $(call digest,flow/eco.tcl flow/eco_capture.tcl flow/final_prepare.tcl) | sha256sum | cut -c1-16)
+ECO_HASH := $(shell echo $(ROUTE_HASH) $(ECO) $(call digest,flow/eco.tcl flow/final_prepare.tcl) | sha256sum | cut -c1-16)
 FINISH_HASH := $(shell echo $(ECO_HASH) | sha256sum | cut -c1-16)
 
 # SYNTHESIS
@@ -103,35 +103,41 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 	touch $@
 
 # ECO
-# The last misses are mended on the routed database (flow/eco.tcl), which becomes 5_route.odb:
-# the capture-mode hold misses that flow/eco_capture.tcl lists first, then the flow constraints'
-# own at SS and FF, all with parasitics extracted from the routes. The capture mode is listed
-# again afterwards for the record; sign-off judges it.
-# With ECO = 0 the routed database goes on unchanged, for a sign-off run of the router's own
-# result when there is no time for the ECO's detailed route; runs/ says which a run used.
-# A failed ECO also lets the routed database go on, so that the sign-off run still judges it,
-# but it leaves a file that fails make signoff.
+# The hold misses left after routing are mended on the routed database by threshold-voltage
+# swaps (flow/eco.tcl), which change no wire: one session for each mode at FF, each from the
+# database of the one before, then a setup check for each mode at SS. The result becomes
+# 5_route.odb. A failed ECO lets the routed database go on, so that the sign-off run still
+# judges it, but it leaves a file that fails make signoff. With ECO = 0 the routed database
+# goes on unchanged.
 ECO_HOLD_MARGIN := 5
-ECO_RUN = $(ORFS) run ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+ECO_MODES := func shift capture
+ECO_RUN = $(ORFS) run ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(abspath $(RESULTS))/5_4_eco.spef \
+	ECO_SWAPS=$(abspath $(REPORTS))/5_4_eco_swaps.txt
 eco: $(STAMPS)/eco.$(ECO_HASH)
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
-	rm -f $(STAMPS)/eco.* $(RESULTS)/5_route.odb
+	rm -f $(STAMPS)/eco.* $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco.spef \
+		$(REPORTS)/5_4_eco_swaps.txt $(BUILD)/eco.failed
 ifeq ($(ECO),0)
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
-	$(ORFS) do-5_route.sdc
 else
-	$(ECO_RUN) RUN_SCRIPT=flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_4_eco_capture \
-		ECO_DB=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco_capture.spef \
-		ECO_LIST=$(RESULTS)/5_4_eco_capture.txt
-	rm -f $(BUILD)/eco.failed
-	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_LIST=$(RESULTS)/5_4_eco_capture.txt || \
-		{ echo "ECO FAILED: the routed database goes on unchanged, and make signoff fails"; \
-		  touch $(BUILD)/eco.failed; cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb; }
-	$(ORFS) do-5_route.sdc
-	$(ECO_RUN) RUN_SCRIPT=flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_5_eco_capture_after \
-		ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_5_eco_capture_after.spef \
-		ECO_LIST=$(RESULTS)/5_5_eco_capture_after.txt
+	mkdir -p $(REPORTS) && touch $(REPORTS)/5_4_eco_swaps.txt
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco_start.odb
+	previous=5_4_eco_start; \
+	for mode in $(ECO_MODES); do \
+		$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode CORNERS=fast ECO_MODE=$$mode \
+			ECO_DB_IN=$(abspath $(RESULTS))/$$previous.odb ECO_DB_OUT=$(abspath $(RESULTS))/5_4_eco_$$mode.odb || \
+			{ echo "ECO FAILED in $$mode, and make signoff fails"; touch $(BUILD)/eco.failed; }; \
+		test -e $(RESULTS)/5_4_eco_$$mode.odb && previous=5_4_eco_$$mode; \
+	done; \
+	cp $(RESULTS)/$$previous.odb $(RESULTS)/5_route.odb
+	for mode in $(ECO_MODES); do \
+		$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_check_$$mode CORNERS=slow ECO_MODE=$$mode \
+			ECO_CHECK=1 ECO_DB_IN=$(abspath $(RESULTS))/5_route.odb || \
+			{ echo "ECO FAILED: $$mode misses setup at SS, and make signoff fails"; touch $(BUILD)/eco.failed; }; \
+	done
+	cat $(REPORTS)/5_4_eco_swaps.txt
 endif
+	$(ORFS) do-5_route.sdc
 	touch $@
 
 finish: $(STAMPS)/finish.$(FINISH_HASH)
@@ -227,17 +233,19 @@ ci_flow: place
 OWN_CHECKS := reset-x vt-share gating-share clock-tree scan-shift scan-shift-broken occ-netlist \
 	occ-netlist-broken idle-power idle-power-bad
 # The signoff command has a line of its own, because make -n runs every line that calls $(MAKE).
-# It runs in the background and leaves a file when it ends.
+# It runs in the background and leaves a file when it ends. A release passes
+# SIGNOFF_ARGS='--release --record'.
+SIGNOFF_ARGS ?=
 signoff: finish
 	rm -f build/signoff.failed build/signoff.done build/own_checks.failed
 	mkdir -p build
-	{ signoff run $(SIGNOFF_CONFIG) > build/signoff_run.log 2>&1 || touch build/signoff.failed; touch build/signoff.done; } &
+	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff_run.log 2>&1 || touch build/signoff.failed; touch build/signoff.done; } &
 	for check in views $(OWN_CHECKS); do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; touch build/own_checks.failed; }; \
 	done
 	while [ ! -e build/signoff.done ]; do sleep 30; done
 	tail -40 build/signoff_run.log
-	@if [ -e $(BUILD)/eco.failed ]; then echo "FAIL the ECO did not route (see $(LOGS)/5_4_eco.log)"; fi
+	@if [ -e $(BUILD)/eco.failed ]; then echo "FAIL the ECO left a timing miss or failed (see $(LOGS)/5_4_eco_*.log)"; fi
 	@if [ -e $(BUILD)/grt_slew.failed ]; then echo "FAIL slew at global route ($(REPORTS)/5_1_grt_slew.rpt)"; fi
 	test ! -e build/signoff.failed -a ! -e build/own_checks.failed -a ! -e $(BUILD)/eco.failed \
 		-a ! -e $(BUILD)/grt_slew.failed

@@ -234,17 +234,20 @@ module dunnart_cre_tb;
     if (checking && mesh_reset_trace_edges > 2 && trace_ready) fail("trace_ready high while mesh_rst_n is asserted");
   end
 
-  // trace_ready may rise no earlier than the third trace_clk cycle after release
+  // trace_ready may rise no earlier than four trace_clk cycles after release
   int trace_release_edges = 100;
 
   always @(posedge trace_rst_n) begin
     trace_release_edges = 0;
   end
 
+  always @(posedge trace_clk) begin
+    if (trace_rst_n && trace_release_edges < 100) trace_release_edges++;
+  end
+
   always @(negedge trace_clk) begin
     #0.001;
-    if (trace_release_edges < 100) trace_release_edges++;
-    if (checking && trace_release_edges <= 2 && trace_ready) begin
+    if (checking && trace_rst_n && trace_release_edges < 4 && trace_ready) begin
       fail($sformatf("trace_ready high %0d trace_clk cycles after trace_rst_n released", trace_release_edges));
     end
   end
