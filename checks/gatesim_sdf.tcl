@@ -34,6 +34,10 @@ if {$parasitics eq "extract"} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   # Extraction leaves a capacitance summary in the working directory, which is the checkout.
   file delete [[ord::get_db_block] getName].totCap
+  # Extraction does not annotate the timer, so the SPEF is written and read back.
+  set spef [file rootname $::env(GATESIM_SDF)].spef
+  write_spef $spef
+  read_spef $spef
 } elseif {$parasitics eq "placement"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement

@@ -17,6 +17,8 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/dunnart_cre_$view_corner.spef
+# Extraction does not annotate the timer, so the model reads the file back.
+read_spef $views/dunnart_cre_$view_corner.spef
 
 # CONSTRAINTS
 # The functional constraints hold the test pins by case analysis. The drive of the inputs is
