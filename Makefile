@@ -104,8 +104,8 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 
 # ECO
 # The hold misses left after routing are mended on the routed database by threshold-voltage
-# swaps (flow/eco.tcl), which change no wire: one session for each mode at FF, each from the
-# database of the one before, then a setup check for each mode at SS. The result becomes
+# swaps (flow/eco.tcl), which change no wire: an extraction, one session for each mode at FF,
+# each from the database of the one before, then a setup check for each mode at SS. The result becomes
 # 5_route.odb. A failed ECO lets the routed database go on, so that the sign-off run still
 # judges it, but it leaves a file that fails make signoff. With ECO = 0 the routed database
 # goes on unchanged.
@@ -122,6 +122,9 @@ ifeq ($(ECO),0)
 else
 	mkdir -p $(REPORTS) && touch $(REPORTS)/5_4_eco_swaps.txt
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco_start.odb
+	$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract CORNERS=fast ECO_MODE=extract \
+		ECO_DB_IN=$(abspath $(RESULTS))/5_4_eco_start.odb || \
+		{ echo "ECO FAILED in extraction, and make signoff fails"; touch $(BUILD)/eco.failed; }
 	previous=5_4_eco_start; \
 	for mode in $(ECO_MODES); do \
 		$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode CORNERS=fast ECO_MODE=$$mode \

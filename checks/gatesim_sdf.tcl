@@ -47,16 +47,47 @@ if {$parasitics eq "extract"} {
 }
 
 # After extraction every net with a driver and a load must carry parasitics, or its wire
-# delay is zero. Placement estimates leave out the clock nets and the tie cells, which is
-# accepted for a database without routes.
-with_output_to_variable annotation {report_parasitic_annotation}
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare_drivers]} {
+# delay is zero. Drivers without a load (unread inputs, the tree's dummy loads, unused tie and
+# macro outputs) have no wire and are not counted. Placement estimates leave out the clock nets
+# and the tie cells, which is accepted for a database without routes.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   puts "FAIL no parasitic annotation report"
   exit 1
 }
+set block [ord::get_db_block]
+set bare_drivers 0
+set unloaded 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set term [$block findBTerm $name]
+  if {$term ne "NULL"} {
+    set net [$term getNet]
+  } else {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} {
+      puts "FAIL unannotated driver $name not found in the database"
+      exit 1
+    }
+    set net [[$inst findITerm [file tail $name]] getNet]
+  }
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    incr unloaded
+  } else {
+    incr bare_drivers
+    puts "No parasitics: $name"
+  }
+}
+if {$unloaded + $bare_drivers != $listed} {
+  puts "FAIL read $unloaded unloaded and $bare_drivers loaded drivers of $listed listed"
+  exit 1
+}
+puts "Unannotated drivers: $listed, of which $unloaded drive no load"
 if {$bare_drivers > 0 && $parasitics eq "extract"} {
-  puts "FAIL $bare_drivers drivers have no parasitics"
+  puts "FAIL $bare_drivers drivers with loads have no parasitics"
   exit 1
 }
 

@@ -304,15 +304,11 @@ The open misses stand in ``signoff/pending``, each with its cause and best figur
 integrator should read there. They are listed here by their keys, with what each means at
 integration:
 
-- ``dunnart_cre:slack:hold/*``: hold at FF misses by about a picosecond on scan hops inside
-  the block in every mode (run pass-4). It does not reach the ports.
-- ``dunnart_cre:electrical:slew/*``: scan_en leaf nets exceed the signal slew limit (run
-  pass-4). It touches the test pins' timing only.
-- ``clock-insertion-skew``: the mesh domain's arrivals fall outside the 310 to 390 ps window
-  at SS (run pass-4), so the mesh stop must be balanced to the measured figures above.
-- ``eco-routed``: the ECO stage does not route, so the database judged is the router's own.
-- ``placed-instances``: the block has about twice the planned instance count. The outline
-  follows it.
+- ``clock-insertion-skew``: the mesh domain's earliest arrivals fall below the 310 to 390 ps
+  window at SS, so the mesh stop must be balanced to the measured figures above.
+- ``eco-routing`` and ``eco-shift-gated``: the last hold misses are mended by
+  threshold-voltage swaps only. A later change that needs new cells on the routed database
+  has no working incremental route.
 - ``review-drain-snoop``: the changed drain and snoop rules have review findings without a
   fix. One of them concerns integration, because a lost PCrdGrant leaves the drain waiting
   until a mesh reset, which is allowed only together with the mesh stop and home nodes.

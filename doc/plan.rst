@@ -399,6 +399,14 @@ flops. The tree stage repairs hold to 5 ps and the global route stage to 12 ps a
 5 ps that its global route stage had repaired to. The tree stage took 6,211 buffers and the
 global route stage the rest.
 
+Extraction still moves a few endpoints past that margin (two in run pass-5, by up to
+1.09 ps). The ECO stage (``flow/eco.tcl``) mends them on the routed database by swapping the
+cell nearest the endpoint on the path to its next slower threshold voltage, SLVT to LVT to
+RVT. The kit draws the three flavours with the same outline and pins, so no wire changes and
+the router is not run again, because an ECO that added hold buffers did not route on this
+design (``eco-routing`` in ``signoff/pending``). Each mode's own constraints are read at FF
+with one corner loaded, and each mode is then checked for setup at SS.
+
 Placement
 ~~~~~~~~~
 

@@ -14,12 +14,15 @@ set mode $::env(ECO_MODE)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 # PARASITICS
-# Extracted once. A swap changes no wire, so later sessions read the same file.
+# Extracted once, in a session of its own that writes no database, because extraction
+# rewrites the wires and drops the router's patches. A swap changes no wire, so every later
+# session reads the same file.
 set spef $::env(ECO_SPEF)
-if {![file exists $spef]} {
+if {$mode eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  exit
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
