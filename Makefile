@@ -237,7 +237,8 @@ OWN_CHECKS := reset-x vt-share gating-share clock-tree scan-shift scan-shift-bro
 	occ-netlist-broken idle-power idle-power-bad
 # The signoff command has a line of its own, because make -n runs every line that calls $(MAKE).
 # It runs in the background and leaves a file when it ends. A release passes
-# SIGNOFF_ARGS='--release --record'.
+# SIGNOFF_ARGS=--release; --record must run on its own, because a release compares the
+# figures with the committed record.
 SIGNOFF_ARGS ?=
 signoff: finish
 	rm -f build/signoff.failed build/signoff.done build/own_checks.failed

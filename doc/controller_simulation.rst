@@ -64,8 +64,8 @@ first rise and must stay within 1 ps afterwards. The run fails on any of these:
 Results
 -------
 
-The hand-off figures come from ``6_final.odb`` with extracted parasitics. No routed
-database of the current flow exists yet, so the table below holds marked places.
+Both corners passed on the final database of commit 2d9eaad (see "Database" below), with
+every standard cell annotated and no SDF message from Icarus.
 
 .. list-table::
    :header-rows: 1
@@ -74,24 +74,51 @@ database of the current flow exists yet, so the table below holds marked places.
    * - Figure
      - SS
      - FF
-   * - database, commit
-     - *final run*
-     - *final run*
-   * - captures passed, pulses per capture
-     - *final run*
-     - *final run*
-   * - pulse width at the mesh and trace roots (ps)
-     - *final run*
-     - *final run*
-   * - pulse spacing at the mesh and trace roots (ps)
-     - *final run*
-     - *final run*
-   * - chains clean
-     - *final run*
-     - *final run*
+   * - captures passed
+     - 12 of 12
+     - 12 of 12
+   * - PLL pulses per capture, captured domain (gated and free root)
+     - 2 and 2
+     - 2 and 2
+   * - PLL pulses per capture, other domain
+     - 0
+     - 0
+   * - mesh root pulse width, spacing (ps)
+     - 625.8 to 633.6, 1250.0
+     - 630.5 to 631.9, 1250.0
+   * - trace root pulse width, spacing (ps)
+     - 719.0 to 719.3, 1428.6
+     - 716.5, 1428.6
+   * - clock pin to root, PLL (ps): mesh gated, mesh free, trace gated, trace free, apb
+     - 129.2, 164.9, 88.0, 85.9, 176.3
+     - 78.9, 94.2, 48.4, 47.4, 83.6
+   * - clock pin to probed registers, PLL (ps)
+     - 163.7 to 350.2
+     - 95.4 to 216.3
+   * - full shift
+     - 16 of 16 chains clean in 1,435 cycles
+     - 16 of 16 chains clean in 1,435 cycles
+   * - cells annotated, functional wires left without delay
+     - 98,796 and 182,426
+     - 98,796 and 182,426
    * - SDF errors and warnings
-     - *final run*
-     - *final run*
+     - 0
+     - 0
+
+The apb root carried every ``scan_clk`` edge of each capture window (3 with ``scan_clk``
+running, 1 with it held). Each corner took about 110 minutes with the release run's detailed
+route on the same machine. The SDF session reported 589 drivers without parasitics, all of
+them without a load (unread inputs, the tree's dummy loads, unused tie and macro outputs),
+and none with a load.
+
+Database
+~~~~~~~~
+
+The simulations ran while run release-1.0 was routing, on a database built by the release
+commit's ECO and finish stages from run pass-5's routed database. Run pass-5 and run
+release-1.0 have the same stage inputs up to the detailed route, and the flow is repeatable
+at eight threads. The final netlists of the two databases are compared in
+runs/release_1_0.rst.
 
 Trial on a clock-tree database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,17 +238,16 @@ Failing input
 ``make occ-sdf-broken`` runs the same testbench on a copy of the netlist whose mesh gated
 root gate has its test enable tied high (``gatesim_clocks.py --open-gate``). The wire from
 the tie cell to that pin is left out of the copy's SDF. The target passes only when the
-check fails on that root with no SDF message. On the trial database at SS it failed as it
+check fails on that root with no SDF message. On the final database at SS it failed as it
 must:
 
 .. code-block:: none
 
    ERROR 381.100 ns: functional, disarmed, mesh gated root: 80 PLL and 0 scan_clk edges, expected 0 and 0
-   ERROR 507.273 ns: mesh gated root has a phase of 328.4 ps before it goes to 1
-   OCC SDF FAIL (stopped at 40 errors)
+   ERROR 381.100 ns: functional, disarmed, mesh gated leaf u_chi_port.u_wdb.beats_q[0]$_SDFFE_PP0P_ (depth 8): 80 PLL and 0 scan_clk edges, expected 0 and 0
 
-The second line is the open gate's clock reaching the root while the mux switches from
-``scan_clk`` to the PLL clock, which a closed gate prevents.
+The trial on the clock-tree database failed the same way, and also reported the open gate's
+clock reaching the root while the mux switches from ``scan_clk`` to the PLL clock.
 
 ``make gatesim-sdf`` fails on a database without routes when parasitics are to be
 extracted (``FAIL 94309 drivers have no parasitics``), on a missing database, and on a
@@ -230,6 +256,5 @@ corner other than SS or FF.
 Not run
 -------
 
-- Neither corner has run on a routed database with extracted parasitics.
 - No run annotated every wire (``GATESIM_SDF_WIRES=all``).
 - ``make occ-sdf-broken`` ran at SS only.

@@ -49,8 +49,8 @@ because the figures would then rest on default activities.
 Results
 -------
 
-The table is filled from the runs on ``6_final.odb``. No final database of the current
-flow exists yet, so every figure below is a marked place that those runs fill.
+The figures are from run release-1.0's final database, commit 2d9eaad, at TT with
+parasitics extracted from the routes (``build/checks/power/idle_power.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -61,47 +61,45 @@ flow exists yet, so every figure below is a marked place that those runs fill.
      - Idle
      - Idle / full load
    * - standard cells, total (mW)
-     - *final run*
-     - *final run*
-     - *final run* (limit 15%)
+     - 36.087
+     - 2.233
+     - 6.2% (limit 15%)
    * - sequential (mW)
-     - *final run*
-     - *final run*
-     - *final run*
+     - 6.207
+     - 0.317
+     - 5.1%
    * - combinational (mW)
-     - *final run*
-     - *final run*
-     - *final run*
+     - 5.576
+     - 0.088
+     - 1.6%
    * - clock network (mW)
-     - *final run*
-     - *final run*
-     - *final run*
+     - 24.307
+     - 1.828
+     - 7.5%
    * - leakage (mW)
-     - *final run*
-     - *final run*
-     - *final run*
+     - 0.425
+     - 0.493
+     - 116%
    * - pins annotated from the dump
-     - *final run*
-     - *final run*
+     - 100.00%
+     - 100.00%
      -
    * - flops behind a clock gate
-     - *final run* (limit 90%)
+     - 98.50% (limit 90%)
      -
      -
    * - macros, nine instances (mW, estimate)
-     - *final run*
-     - *final run*
+     - 30.265
+     - 1.160
      -
 
-The report of ``make idle-power`` (``build/checks/power/idle_power.rpt``, with the logs
-``workload.log`` and ``idle.log`` beside it) gives every row but the gating share, which
-``make gating-share`` prints. Each power log also ends with the macros one by one and with
-the corner, the database and the commit that the figures belong to.
-
-The last complete run, pass-4, measured 2.192 mW idle against 36.914 mW at full load
-(5.94%), with 19,277 of 19,570 flip-flops (98.50%) behind a clock gate and 153.05% with
-the gates held open. Its netlist is not the one that will be handed over, so its figures
-stand here only as the expected order of magnitude.
+The clock network is most of what is left when idle: the trees up to the root gates and
+the free roots' registers that no unit gate covers. Leakage is higher idle than at full
+load, because it depends on the cells' input states, and it is the second largest part of
+the idle figure. The gating share is that of ``make gating-share`` (19,277 of 19,570
+flip-flops, the clock controllers' own flip-flops left out); the power report counts them
+in and gives 98.4%. With both root gates forced open and ``scan_en`` high,
+``make idle-power-bad`` fails on the ratio as it must.
 
 Macros
 ------

@@ -8,8 +8,9 @@ little more than leakage. These notes give what the debug-module integrator must
 observe. The ports, registers and protocol rules are in *Dunnart-CRE interface*, and the
 design is in *Dunnart-CRE specification*.
 
-The block is not signed off. The misses that are still open are listed at the end, and every
-figure here names the run that measured it.
+Release 1.0 (commit 2d9eaad, run release-1.0) passes the ``signoff`` command at the release
+bars. Two targets are still open and are listed at the end with the other known limits, and
+every figure here names the run that measured it.
 
 Hand-off views
 --------------
@@ -77,15 +78,14 @@ derates, from the clock pin to every register and macro clock pin of the domain.
 balances the mesh stop against it.
 
 ==============  =========================  =========================  ======================
-Domain          SS, earliest to latest     FF, earliest to latest     Run
+Domain          SS, earliest to latest     FF, earliest to latest     Skew at SS and FF
 ==============  =========================  =========================  ======================
-mesh            308.5 to 409.2 ps          not recorded               pass-4
-trace           175.3 to 237.9 ps          not recorded               pass-4
-apb             not recorded               not recorded               pass-4
+mesh            283.4 to 383.9 ps          179.4 to 261.3 ps          52.9 and 53.4 ps
+trace           145.0 to 191.5 ps          87.6 to 117.0 ps           21.0 and 15.0 ps
 ==============  =========================  =========================  ======================
 
-These figures are from run pass-4 and must be replaced by those of ``make clock-tree`` on the
-final database, at SS and FF, before the parent's tree is balanced. The Liberty models also
+The figures are from run release-1.0 (commit 2d9eaad). The apb domain is not measured,
+because its registers talk to the parent only through the APB budgets. The Liberty models also
 carry each clock pin's earliest and latest insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, without derates. Their earliest figure is that of the clock
 controller's own flip-flops ahead of the gate, so the parent balances against the registers'
@@ -141,8 +141,8 @@ Link rules
 Pins and layers
 ---------------
 
-The outline is a rectangle with height 1.3 times width. Run pass-4's die is
-167.202 x 217.354 um, and the LEF of the final database gives the outline that is delivered.
+The outline is a rectangle with height 1.3 times width, 167.301 x 217.483 um, fixed in the
+flow's configuration.
 Signals are routed on M2 to M7, and M8 and M9 carry the power mesh. The parent routes no
 signal over the block.
 
@@ -176,8 +176,9 @@ the hierarchy add, so the limit is shared:
   macro.
 - The parent's grid must deliver the supply to the M9 pins within 1% per rail (7 mV).
 
-Run pass-4's flow report gives 1.15% on VDD and 1.10% on VSS from the M9 pins, within the
-block's 2%.
+Run release-1.0's flow report gives 1.12% on VDD and 1.07% on VSS from the M9 pins, within
+the block's 2%. The sign-off run, which feeds the grid from the bump sources of its
+configuration rather than from every M9 pin, gives 2.59% and 2.48% against the whole 3%.
 
 Timing model
 ------------
@@ -221,11 +222,10 @@ from the block's by more than 3 ps, a latest clock-to-output figure by more than
 when a figure exists on one side only. The earliest clock-to-output is reported and not
 judged.
 
-The figures below must be replaced by those of ``make views`` on the final database, which
-prints this table for each corner. They come from a development check of the scripts on the
-clock-tree database (``4_cts.odb``) of the run that was in progress after pass-4, with wires
-estimated from placement, because no routed database of that run existed yet. Each entry is
-the largest model figure less the block's, in ps, over the group's ports. These are 421 CHI
+The figures below are from the final database of run release-1.0 with its extracted
+parasitics. ``make views`` checks the corners in the order SS, FF, TT and stops at the first
+failure, so FF and TT were run by hand with the same two commands of the target. Each entry
+is the largest model figure less the block's, in ps, over the group's ports. These are 421 CHI
 inputs and 471 CHI outputs, 257 trace inputs and one output, and 31 APB inputs and 34
 outputs, because the inputs that the engine does not read and the constant outputs have no
 figure on either side. The last column is what the
@@ -234,22 +234,24 @@ figure on either side. The last column is what the
 ======  =====  =====  =====  ==============  ================  ======================
 Corner  Group  Setup  Hold   Latest output   Earliest output   Derate effect
 ======  =====  =====  =====  ==============  ================  ======================
-SS      CHI    0.0    0.0    -4.8            +232.3            33.7, 27.9, 40.5
-SS      trace  0.0    0.0    -0.1            +58.0             13.8, 14.2, 31.0
-SS      APB    0.0    0.0    -0.5            +89.3             37.2, 26.6, 30.1
-FF      CHI    0.0    0.0    -10.4           +131.6            27.6, 18.8, 25.2
-FF      trace  0.0    0.0    -0.3            +18.8             8.0, 8.3, 16.0
-FF      APB    0.0    0.0    -0.6            +60.1             22.3, 16.3, 18.1
-TT      CHI    0.0    0.0    -7.9            +167.5            29.5, 22.2, 30.6
-TT      trace  0.0    0.0    -0.2            +33.0             9.9, 10.4, 21.3
-TT      APB    0.0    0.0    -0.5            +70.5             26.7, 20.2, 22.6
+SS      CHI    0.0    0.0    +28.9           +241.6            28.4, 24.4, 36.6
+SS      trace  0.0    0.0    +27.7           +88.0             12.0, 12.3, 28.7
+SS      APB    0.0    0.0    +27.9           +80.9             34.0, 23.2, 25.9
+FF      CHI    0.0    0.0    +13.2           +124.5            21.8, 15.7, 21.1
+FF      trace  0.0    0.0    +13.3           +35.6             6.8, 7.1, 14.5
+FF      APB    0.0    0.0    +12.7           +49.8             18.9, 13.3, 14.6
+TT      CHI    0.0    0.0    +18.5           +163.6            24.0, 19.0, 26.6
+TT      trace  0.0    0.0    +18.4           +53.8             8.5, 8.9, 19.5
+TT      APB    0.0    0.0    +18.1           +60.1             24.1, 16.9, 18.7
 ======  =====  =====  =====  ==============  ================  ======================
 
-All three corners passed. Setup and hold agree within 0.1 ps. The latest clock-to-output of
-the CHI outputs reads up to 10.4 ps early at FF, and the earliest up to 232 ps late at SS,
-which is the hold margin that the model alone would wrongly give the parent. Given the FF
-model against the SS figures of the block on the same database, the check fails as it must,
-with 1,822 figures out of bounds (CHI latest clock-to-output 318.7 ps early).
+Setup and hold agree within 0.01 ps at every corner. The latest clock-to-output of every
+model reads late, by about 4% of the arc (13 ps at FF, 18 ps at TT, 29 ps at SS), so the
+check passes at FF and fails at SS and TT, and ``make views`` fails. The error is on the safe
+side for setup at the parent, and the parent must judge output hold on the netlist and SPEF
+in any case. Its cause has not been found (``views-model-output`` in ``signoff/pending``).
+Given the FF model against the SS figures of the block, the check fails as it must, which a
+development run showed with 1,822 figures out of bounds.
 
 Test
 ----
@@ -283,7 +285,7 @@ follows:
   falls while they are held.
 
 The chains do not mix domains: 14 chains in the mesh domain, one in the trace domain and one
-in the apb domain. Run pass-4's chains hold 9 x 1,371, 5 x 1,370, 293 and 67 flip-flops.
+in the apb domain. Run release-1.0's chains hold 9 x 1,371, 5 x 1,370, 293 and 67 flip-flops.
 ``dunnart_cre_scan.stil`` is written from the delivered netlist by
 ``tools/write_scan_chains.py``, which follows each chain with the tracer of the project's
 shift simulation. For each chain it gives ``scan_in`` and ``scan_out``, the length, the scan

@@ -122,7 +122,17 @@ global placer's density overflow until global routing gives its own.
      - 0 (router and signoff's drc)
      - 21,634 (final, 16,079 cells and 5,555 macros)
      - `pass5.rst`_
+   * - release-1.0
+     - GDS and release sign-off from a clean clone of 2d9eaad, ECO by swaps
+     - +73.0 (signoff, all modes and corners)
+     - 0
+     - +5.04 (FF)
+     - 0
+     - 0 (router and signoff's drc)
+     - 21,634 (final, 16,079 cells and 5,555 macros)
+     - `release_1_0.rst`_
 
+.. _release_1_0.rst: release_1_0.rst
 .. _pass3.rst: pass3.rst
 .. _pass5.rst: pass5.rst
 .. _pass5a_tree.rst: pass5a_tree.rst
