@@ -405,7 +405,9 @@ cell nearest the endpoint on the path to its next slower threshold voltage, SLVT
 RVT. The kit draws the three flavours with the same outline and pins, so no wire changes and
 the router is not run again, because an ECO that added hold buffers did not route on this
 design (``eco-routing`` in ``signoff/pending``). Each mode's own constraints are read at FF
-with one corner loaded, and each mode is then checked for setup at SS.
+with one corner loaded, and each mode is then checked for setup at SS. A clock session at
+SS comes first, and moves the mesh tree into its insertion window by the same kind of swap
+(*Clock tree* below).
 
 Placement
 ~~~~~~~~~
@@ -591,13 +593,48 @@ clock inputs buffered at the pins                393 ps mean    361 ps mean   7,
 
 ``make clock-tree`` measures the tree on the routed database. The parasitics are extracted
 with the kit's rules, or read from a SPEF named by ``CHECKS_SPEF``. The flow constraints are
-read with the tree marked as built, so every clock is propagated and the 5% derate applies.
-Each corner is loaded in a session of its own, because with both corners loaded the latency
-behind a clock gate mixes them. The registers are the flip-flops and every clock pin of the
-nine macros. Arrivals count from the clock pin, so the controller is included. The mesh
-window (310 to 390 ps) must hold for every register of the domain, and skew is the spread of
-the late arrivals within a domain. Only SS is judged, and FF and the apb domain are reported.
-The controllers' own flip-flops are listed apart.
+read with the tree marked as built, so every clock is propagated. Each corner is loaded in a
+session of its own, because with both corners loaded the latency behind a clock gate mixes
+them. The registers are the flip-flops and every clock pin of the nine macros, the
+controllers' own flip-flops listed apart. Since release 1.1 insertion is measured as follows:
+
+- from the clock pin: the clock's own arrival at its port, which is the delay of the driver
+  model (BUFx4) that the constraints place outside the block, is subtracted in each analysis,
+  and that driver's slew at the pin is kept. The timer puts the driver's delay on the wire from
+  the port to its first cell, so the port's arrival is read at that cell's input, and that
+  wire (under 1 ps at SS) is counted with the driver;
+- at SS with extracted parasitics, without the on-chip-variation derates, in the early and
+  the late analysis both;
+- ``mesh_clk`` is judged on the earliest early arrival and the latest late arrival, against
+  310 to 390 ps; ``trace_clk``'s latest late arrival at most 350 ps; skew, the spread of the
+  late arrivals, at most 80 ps in each domain.
+
+The reason: until release 1.0 the check judged the earliest arrival under the 5% early derate
+and the latest under the late derate, counted from the driver model ahead of the port. On one
+register of release 1.0 (``u_reconstructor.store_q[7][12]``) that gave 283.4 ps early and
+331.6 ps late, 48 ps on one register, 31 ps of it from the derates. With the driver model's
+24 ps outside the block counted in as well, the 80 ps window left the tree 32 ps of its own
+spread, against the 80 ps of skew that the specification allows. The specification's target
+runs from the clock pin. The derates stay in every timing check that sign-off makes, the CHI
+port paths included, and those paths are where the balance with the mesh stop is timed. The
+check prints the derated figures counted the old way beside the judged ones.
+
+The tree stage aims the mesh mean at 350 ps on estimated wires, but extracted from the routes
+the arrivals come in earlier (33 ps for the earliest register in run pass-5). The ECO stage
+therefore brings the mesh domain into its window on the routed database: a session at SS
+measures the domain as ``make clock-tree`` does and swaps the trunk cells that every mesh
+register shares: the input buffer, the controller's gates and muxes, and each further depth of
+the tree whose cells, at most 16, lie above every register of the domain between them. A step
+swaps every cell of one depth to its next slower flavour (SLVT to LVT, or LVT to RVT). Each
+round tries the next step of every depth and keeps, among those that leave the latest arrival
+3 ps inside the window, the one that widens the spread least for the delay that it adds to the
+earliest arrival, until the earliest arrival lies 3 ps inside the window. The input buffer and
+the controller's gates delay both branches alike, while the muxes and the depths below them
+slow the heavier gated branch more than the free one and so widen the spread. The swaps keep
+every outline and pin, so no wire changes, and a delay common to the whole domain leaves the
+paths inside it as they were, the port budgets follow the mean arrival, and the crossings are
+bounded without clock latency. The hold sessions of the ECO stage run after it, and each mode
+is checked for setup at SS at the end.
 
 Power grid and IR drop
 ----------------------

@@ -30,7 +30,13 @@ foreach corner $::env(CORNERS) {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/dunnart_cre_$mode.sdc
+if {$mode eq "clock"} {
+  # The clock step is measured as checks/clock_tree.tcl measures: the flow's constraints.
+  set ::env(FLOW_SDC) constraints/dunnart_cre_flow.sdc
+  read_sdc constraints/dunnart_cre_flow_tree.sdc
+} else {
+  read_sdc constraints/dunnart_cre_$mode.sdc
+}
 
 # SETUP CHECK
 if {[info exists ::env(ECO_CHECK)]} {
@@ -43,8 +49,10 @@ if {[info exists ::env(ECO_CHECK)]} {
   puts "ECO $mode: setup worst [format %.2f $setup_worst] ps"
   exit
 }
-puts "ECO $mode before:"
-report_worst_slack -min
+if {$mode ne "clock"} {
+  puts "ECO $mode before:"
+  report_worst_slack -min
+}
 
 # SLOWER FLAVOURS
 # Only a master with the same outline and pin shapes is taken, so the routes stay valid.
@@ -75,6 +83,205 @@ proc slower_master {inst} {
     return ""
   }
   return $base$next
+}
+
+# MESH INSERTION
+# With ECO_MODE=clock, one session at SS brings the mesh tree's insertion into its window by
+# threshold-voltage swaps of the trunk cells that the domain's registers share, which keep
+# every outline, so nothing is routed again. Insertion is measured as checks/clock_tree.tcl
+# judges it: from the mesh_clk pin (the port's own arrival, the driver model outside the block,
+# is subtracted), without derates, earliest early arrival and latest late arrival over every
+# register and macro clock pin of the domain, the controller's flip-flops apart. A delay on the
+# trunk moves every register of the domain alike, so paths inside the domain keep their slack,
+# the port budgets follow the mean arrival, and the crossings are bounded without latency. The
+# hold sessions that follow run on the result.
+if {$mode eq "clock"} {
+  unset_timing_derate
+  set window_low [expr {310.0 + $::env(ECO_CLOCK_MARGIN)}]
+  set window_high [expr {390.0 - $::env(ECO_CLOCK_MARGIN)}]
+  # The timer puts the driver model's delay on the wire from the port to its first cell, so
+  # the port's own arrival is read at that cell's input, as checks/clock_tree.tcl reads it.
+  set source [get_pins -of_objects [get_nets [[[$block findBTerm mesh_clk] getNet] getName]] \
+    -filter "direction == input"]
+  if {[llength $source] != 1} {
+    error "clock step: mesh_clk drives [llength $source] cells, one expected"
+  }
+
+  set ::eco_sinks {}
+  set candidates [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock && direction == input"] {
+        if {![get_property $pin is_register_clock]} {
+          lappend candidates $pin
+        }
+      }
+    }
+  }
+  foreach pin $candidates {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set name [get_full_name $pin]
+    if {$clocks eq "mesh_clk" && ![string match u_occ_* $name]
+        && ![string match DFFL* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend ::eco_sinks $pin
+      set iterm [sta::sta_to_db_pin $pin]
+      set ::eco_sink_name([[$iterm getInst] getName]/[[$iterm getMTerm] getName]) 1
+    }
+  }
+  if {[llength $::eco_sinks] == 0} {
+    error "clock step: no mesh_clk register found"
+  }
+
+  proc mesh_span {source} {
+    set port_early [get_property $source arrival_min_rise]
+    set port_late [get_property $source arrival_max_rise]
+    set earlies {}
+    set lates {}
+    foreach pin $::eco_sinks {
+      lappend earlies [expr {[get_property $pin arrival_min_rise] - $port_early}]
+      lappend lates [expr {[get_property $pin arrival_max_rise] - $port_late}]
+    }
+    set late_max [tcl::mathfunc::max {*}$lates]
+    return [list [tcl::mathfunc::min {*}$earlies] $late_max \
+      [expr {$late_max - [tcl::mathfunc::min {*}$lates]}]]
+  }
+
+  # The trunk: the cells of the clock network counted from the port, depth by depth, as long
+  # as the cells of one depth lie above every register of the domain between them (at most 16
+  # cells). A swap of all cells of such a depth delays every register alike.
+  proc sinks_below {iterm depth} {
+    set inst [$iterm getInst]
+    set count 0
+    foreach out [$inst getITerms] {
+      if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} {
+        continue
+      }
+      set count [expr {$count + [net_sinks [$out getNet] [expr {$depth + 1}]]}]
+    }
+    set ::eco_below([$inst getName]) $count
+    set ::eco_depth([$inst getName]) $depth
+    return $count
+  }
+  proc net_sinks {net depth} {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[info exists ::eco_sink_name($name)]} {
+        incr count
+        continue
+      }
+      # A register that is not a sink (a controller flip-flop) ends the walk, and a clock gate
+      # passes the clock only from its CLK pin.
+      set master [[$iterm getInst] getMaster]
+      if {[$master findMTerm CLK] ne "NULL"
+          && (![string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK")} {
+        continue
+      }
+      incr count [sinks_below $iterm $depth]
+    }
+    return $count
+  }
+  set total [net_sinks [[$block findBTerm mesh_clk] getNet] 1]
+  if {$total != [llength $::eco_sinks]} {
+    error "clock step: the walk from mesh_clk reaches $total of [llength $::eco_sinks] registers"
+  }
+  set cuts {}
+  for {set depth 1} {1} {incr depth} {
+    set cells {}
+    set covered 0
+    foreach name [array names ::eco_depth] {
+      if {$::eco_depth($name) == $depth} {
+        lappend cells $name
+        incr covered $::eco_below($name)
+      }
+    }
+    if {[llength $cells] == 0 || [llength $cells] > 16 || $covered != $total} {
+      break
+    }
+    lappend cuts [lsort $cells]
+  }
+  puts "ECO clock: $total mesh registers, trunk cells by depth from the port:"
+  set depth 0
+  foreach cells $cuts {
+    incr depth
+    puts "  depth $depth: [join [lmap name $cells {string cat $name " " [[[$block findInst $name] getMaster] getName] " (" $::eco_below($name) ")"}] {, }]"
+  }
+  if {[llength $cuts] == 0} {
+    error "clock step: no trunk depth covers every mesh register"
+  }
+
+  # Steps: a step swaps every trunk cell of one depth to its next slower flavour, SLVT to LVT
+  # or LVT to RVT. Each round tries the next step of every depth and keeps, among those that
+  # leave the latest arrival inside the window, the one that widens the spread least for the
+  # delay that it adds to the earliest arrival, because the deeper depths slow the heavier gated
+  # branch more than the free one. The rounds end once the earliest arrival is inside the
+  # window, or when no step fits.
+  proc cut_changes {block cells} {
+    set changes {}
+    foreach name $cells {
+      set inst [$block findInst $name]
+      set new [slower_master $inst]
+      if {$new ne ""} {
+        lappend changes [list $name [[$inst getMaster] getName] $new]
+      }
+    }
+    return $changes
+  }
+  lassign [mesh_span $source] early late skew
+  puts [format "ECO clock before: mesh %.1f to %.1f ps, skew %.1f ps, window %.1f to %.1f ps" \
+    $early $late $skew $window_low $window_high]
+  set swaps [open $::env(ECO_SWAPS) a]
+  while {$early < $window_low} {
+    set best ""
+    set best_ratio 0
+    set depth 0
+    foreach cells $cuts {
+      incr depth
+      set changes [cut_changes $block $cells]
+      if {[llength $changes] == 0} {
+        continue
+      }
+      foreach change $changes {
+        replace_cell [lindex $change 0] [lindex $change 2]
+      }
+      lassign [mesh_span $source] try_early try_late try_skew
+      foreach change $changes {
+        replace_cell [lindex $change 0] [lindex $change 1]
+      }
+      set gain [expr {$try_early - $early}]
+      set ratio [expr {$gain > 0.05 ? ($try_late - $late - $gain) / $gain : 1e9}]
+      puts [format "ECO clock:   try depth %d, %d cells: mesh %.1f to %.1f ps, skew %.1f ps, spread per ps %.2f" \
+        $depth [llength $changes] $try_early $try_late $try_skew $ratio]
+      if {$gain > 0.05 && $try_late <= $window_high && ($best eq "" || $ratio < $best_ratio)} {
+        set best_ratio $ratio
+        set best [list $depth $changes $try_early $try_late $try_skew]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best depth changes new_early new_late new_skew
+    foreach change $changes {
+      replace_cell [lindex $change 0] [lindex $change 2]
+      puts $swaps "clock [join $change { }] mesh_clk [format %.2f $early] [format %.2f $new_early]"
+    }
+    puts [format "ECO clock: depth %d swapped (%s): mesh %.1f to %.1f ps, skew %.1f ps" $depth \
+      [join [lmap change $changes {string cat [lindex $change 0] " " [lindex $change 2]}] {, }] \
+      $new_early $new_late $new_skew]
+    lassign [list $new_early $new_late $new_skew] early late skew
+  }
+  lassign [mesh_span $source] early late skew
+  close $swaps
+  puts [format "ECO clock after: mesh %.1f to %.1f ps, skew %.1f ps" $early $late $skew]
+  write_db $::env(ECO_DB_OUT)
+  if {$early < $window_low || $late > $window_high} {
+    error [format "the mesh tree stays outside %.1f to %.1f ps: %.1f to %.1f ps" $window_low \
+      $window_high $early $late]
+  }
+  exit
 }
 
 # DATA PATH CELLS

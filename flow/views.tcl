@@ -21,16 +21,24 @@ write_spef $views/dunnart_cre_$view_corner.spef
 read_spef $views/dunnart_cre_$view_corner.spef
 
 # CONSTRAINTS
-# The functional constraints hold the test pins by case analysis. The drive of the inputs is
-# left to the parent, because the model would otherwise count the driving cell into every arc.
-# Neither set_input_transition nor set_drive takes a driving cell off a port in the timer, so
-# the constraints' set_driving_cell is read as a no-op here.
+# The functional constraints hold the test pins by case analysis. The drive of the inputs and
+# the load of the outputs are left to the parent, so set_driving_cell and set_load are read as
+# no-ops here. Neither set_input_transition nor set_drive takes a driving cell off a port in the
+# timer, and the model writer, which sets the port loads aside while it builds the model, still
+# timed each output with the constraints' 10 fF and then added its driver's delay from the
+# output's own wire to the table's load on top. With that load read, every clock-to-output arc
+# of release 1.0's models read late by the output driver's delay into 10 fF: 28.9 ps at SS,
+# 18.5 at TT and 13.2 at FF.
 set ::clock_tree_built 1
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} {}
+foreach command {set_driving_cell set_load} {
+  rename $command views_$command
+  proc $command {args} {}
+}
 read_sdc constraints/dunnart_cre_func.sdc
-rename set_driving_cell {}
-rename views_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename views_$command $command
+}
 set_input_transition 0 [all_inputs]
 
 # Every input, the clock pins included, must now switch in zero time.
