@@ -258,3 +258,14 @@ Not run
 
 - No run annotated every wire (``GATESIM_SDF_WIRES=all``).
 - ``make occ-sdf-broken`` ran at SS only.
+- ``make occ-sdf-broken`` was not run again for release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1's ECO swaps the mesh controller's two clock gates and the pin and local buffers
+ahead of them to RVT (runs/release_1_1.rst). ``make occ-sdf`` ran again at SS and FF on a
+development build of commit 867a131 whose final netlist has the same SHA-256 as run
+release-1.1's (1deb1b0e76de...). Both corners passed with 12 captures, 16 chains clean and no
+SDF message. The mesh capture pulses were 618.2 to 626.4 ps wide at SS (625.8 to 633.6 in
+release 1.0) and 628.4 to 629.9 ps at FF, the trace pulses 719.0 to 719.3 ps and 716.5 ps.

@@ -131,8 +131,18 @@ global placer's density overflow until global routing gives its own.
      - 0 (router and signoff's drc)
      - 21,634 (final, 16,079 cells and 5,555 macros)
      - `release_1_0.rst`_
+   * - release-1.1
+     - GDS and release sign-off in one make signoff from a clean clone of 867a131, mesh trunk and hold by swaps
+     - +73.4 (signoff, all modes and corners)
+     - 0
+     - +5.05 (FF)
+     - 0
+     - 0 (router and signoff's drc)
+     - 21,634 (final, 16,079 cells and 5,555 macros)
+     - `release_1_1.rst`_
 
 .. _release_1_0.rst: release_1_0.rst
+.. _release_1_1.rst: release_1_1.rst
 .. _pass3.rst: pass3.rst
 .. _pass5.rst: pass5.rst
 .. _pass5a_tree.rst: pass5a_tree.rst

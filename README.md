@@ -8,52 +8,58 @@ clocks (mesh 800 MHz, trace 700 MHz, APB 100 MHz) with a scan clock, two on-chip
 controllers and three modes (func, shift, capture), holds nine SRAM macros, and is built flat
 in ASAP7 from RTL to GDS.
 
-<img src="runs/release_1_0_routing.png" width="240" alt="routed dunnart_cre, release 1.0">
+<img src="runs/release_1_1_routing.png" width="240" alt="routed dunnart_cre, release 1.1">
 
-Release 1.0 is commit 2d9eaad. Its run, release-1.0, is one `make signoff` from a clean
-clone of that commit with an empty build folder, followed by
-`signoff run signoff/dunnart_cre.toml --release` on the same build (runs/release_1_0.rst).
-The release run ended `SIGNOFF PASS`: 28 checks pass and six are not
-applicable (lock, frozen, antenna, rebuilt, levels, faults), so the block is signed off by the
-`signoff` command at the release bars. Hold, open since run pass-4, is met at +5.04 ps
-after the ECO's 13 threshold-voltage swaps.
+Release 1.1 is commit 867a131. Its run, release-1.1, is one
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit with an empty build
+folder, beside the locked limits, with no step started by hand (runs/release_1_1.rst).
+The run ended with `make signoff` passing: the `signoff` command gave `SIGNOFF PASS` at the
+release bars (29 checks pass, `lock` among them, and five are not applicable: frozen, antenna,
+rebuilt, levels, faults), and every own check and the hand-off views passed. The block is
+therefore signed off at every target of the specification that the project measures, with the
+limits and open review findings listed below.
 
-Two targets of the specification stay open, each listed in `signoff/pending` with its best
-figure and cause: the mesh clock's insertion window (283.4 to 383.9 ps at SS against 310 to
-390 ps, after three attempts) and the hand-off Liberty models' clock-to-output, which reads
-up to 28.9 ps late at SS against the model check's 15 ps. `make signoff` therefore fails on
-the project's own `clock-tree` and `views` checks. The pending list also holds the
-review findings without a fix (R1 and R14 are high) and the testbench's known limits.
+Release 1.1 measures clock insertion from the clock pin without the OCV derates, as the
+specification's target reads (doc/plan.rst, Clock tree), and its ECO stage brings the mesh
+tree into its window by threshold-voltage swaps of the trunk cells that every mesh register
+shares, which keep every outline and route. The mesh domain now reads 316.0 to 384.6 ps at SS against
+310 to 390 ps. The hand-off Liberty models are written without the constraints' output load,
+which the model writer had counted twice, and now match the block within the model check's
+bounds at SS, TT and FF.
+
+The pending list (`signoff/pending`) still holds the review findings without a fix (R1 and
+R14 are high; their fix is the next release's), the ECO's known limits and the testbench's
+known limits. Release 1.0 was commit 2d9eaad (runs/release_1_0.rst).
 
 ## Targets
 
-Figures are from run release-1.0, commit 2d9eaad, unless the row says otherwise. Slow corner
+Figures are from run release-1.1, commit 867a131, unless the row says otherwise. Slow corner
 is ASAP7 SS.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, three modes, SS, TT and FF | 1250 ps and 1428.57 ps, 40 ps uncertainty, 5% OCV | worst +73.0 ps | release-1.0 signoff | met |
-| hold, three modes, SS, TT and FF | no violation | worst +5.04 ps (FF); 13 threshold-voltage swaps in the ECO | release-1.0 signoff | met |
-| throughput | at most 2.0 mesh cycles per request | 1.987 | release-1.0 signoff bench | met |
-| coverage | 90% of lines and branches | 99.5% lines, 97.4% branches by the design's bench | release-1.0 signoff | met |
-| mutants | 26 of 30 overall, 14 of 20 in control, by the design's bench at a release | 26 of 30 and 15 of 20 | release-1.0 signoff | met |
-| gate-level bench | every run on both netlists | 24 of 24 | release-1.0 signoff | met |
-| RTL against final netlist | equivalent | every item passes: 629 of 629 outputs, 19,631 of 19,661 registers proved, the rest in 64 random runs of 20,000 cycles with no difference | release-1.0 signoff | met |
-| SLVT share | at most 28% of cells | 13.58% | release-1.0, make vt-share | met |
-| flops behind clock gates | at least 90% | 98.50% (19,277 of 19,570) | release-1.0, make gating-share | met |
-| idle power | at most 15% of full load, TT | 6.2% (2.233 against 36.087 mW) | release-1.0, make idle-power | met |
-| outline | die at most 36,400 um2, height 1.3 x width | 167.301 x 217.483 um, 36,385 um2 | release-1.0 | met |
-| placed instances | about 50,000 (an estimate) | 99,277 standard cells and 5,720 taps; the plan is corrected to the frozen netlist (doc/plan.rst, Size) | release-1.0 | stated |
-| scan | 16 balanced chains, no mixed domains | 9 x 1,371, 5 x 1,370, 293, 67; shift simulation passes | release-1.0, make scan-shift | met |
-| clock controllers | two pulses per capture, none in the other domain | 12 captures pass in the zero-delay simulation, and at SS and FF with routed delays | release-1.0, make occ-netlist; make occ-sdf (runs/release_1_0.rst) | met |
-| insertion delay | mesh 310 to 390 ps with 5% derates, trace at most 350 | mesh 283.4 to 383.9 ps, trace 145.0 to 191.5 ps (extracted, SS) | release-1.0, make clock-tree | mesh open |
-| clock skew per domain | at most 80 ps | mesh 52.9 ps, trace 21.0 ps | release-1.0, make clock-tree | met |
-| clock and signal slew | 60 ps clock, 320 ps signal | no pin over either limit | release-1.0 signoff | met |
-| crossings | every crossing by its scheme | 12 of 12 | release-1.0 signoff | met |
-| routing | signals M2 to M7, M8 and M9 for power | 0 router violations after 7 iterations | release-1.0 | met |
-| static IR drop | within 3% per rail | 2.59% VDD, 2.48% VSS | release-1.0 signoff | met |
-| DRC, LVS | clean | no marker in the 75 of 374 windows run; LVS passes | release-1.0 signoff | met in the windows run |
-| hand-off views | models within 3 ps (setup, hold) and 15 ps (clock to output) of the block | setup and hold within 0.01 ps; clock to output up to 28.9 ps late at SS, 18.5 at TT, 13.2 at FF | release-1.0, make views | open |
+| setup, three modes, SS, TT and FF | 1250 ps and 1428.57 ps, 40 ps uncertainty, 5% OCV | worst +73.4 ps | release-1.1 signoff | met |
+| hold, three modes, SS, TT and FF | no violation | worst +5.05 ps (FF); 15 threshold-voltage swaps in the ECO's hold sessions | release-1.1 signoff | met |
+| throughput | at most 2.0 mesh cycles per request | 1.987 | release-1.1 signoff bench | met |
+| coverage | 90% of lines and branches | 99.5% lines, 97.4% branches by the design's bench | release-1.1 signoff | met |
+| mutants | 26 of 30 overall, 14 of 20 in control, by the design's bench at a release | 26 of 30 and 15 of 20 | release-1.1 signoff | met |
+| gate-level bench | every run on both netlists | 24 of 24 | release-1.1 signoff | met |
+| RTL against final netlist | equivalent | every item passes: 629 of 629 outputs, 19,631 of 19,661 registers proved, the rest in 64 random runs of 20,000 cycles with no difference | release-1.1 signoff | met |
+| SLVT share | at most 28% of cells | 13.57% | release-1.1, make vt-share | met |
+| flops behind clock gates | at least 90% | 98.50% (19,277 of 19,570) | release-1.1, make gating-share | met |
+| idle power | at most 15% of full load, TT | 6.15% (2.220 against 36.071 mW) | release-1.1, make idle-power | met |
+| outline | die at most 36,400 um2, height 1.3 x width | 167.301 x 217.483 um, 36,385 um2 | release-1.1 | met |
+| placed instances | about 50,000 (an estimate) | 99,277 standard cells and 5,720 taps, 12,990 of them hold buffers; the plan is corrected to the frozen netlist (doc/plan.rst, Size) | release-1.1 | stated |
+| scan | 16 balanced chains, no mixed domains | 9 x 1,371, 5 x 1,370, 293, 67; shift simulation passes | release-1.1, make scan-shift | met |
+| clock controllers | two pulses per capture, none in the other domain | 12 captures pass in the zero-delay simulation, and at SS and FF with routed delays | release-1.1, make occ-netlist; make occ-sdf (runs/release_1_1.rst) | met |
+| insertion delay | mesh 310 to 390 ps from the clock pin, trace at most 350, at SS without OCV derates | mesh 316.0 to 384.6 ps, trace 129.4 to 158.2 ps (extracted, SS) | release-1.1, make clock-tree | met |
+| clock skew per domain | at most 80 ps | mesh 51.7 ps, trace 20.0 ps | release-1.1, make clock-tree | met |
+| clock and signal slew | 60 ps clock, 320 ps signal | no pin over either limit | release-1.1 signoff | met |
+| crossings | every crossing by its scheme | 12 of 12 | release-1.1 signoff | met |
+| routing | signals M2 to M7, M8 and M9 for power | 0 router violations after 7 iterations | release-1.1 | met |
+| static IR drop | within 3% per rail | 2.59% VDD, 2.48% VSS | release-1.1 signoff | met |
+| DRC, LVS | clean | no marker in the 75 of 374 windows run; LVS 7 of 7 | release-1.1 signoff | met in the windows run |
+| hand-off views | models within 3 ps (setup, hold) and 15 ps (clock to output) of the block | setup and hold within 0.01 ps; latest clock to output within 7.2 ps (SS), 8.3 (TT) and 9.7 (FF), all early | release-1.1, make views | met |
 
 ## Layout of the repository
 
@@ -91,24 +97,25 @@ check, `signoff run --early` on the placed database, and the shift hold checks (
 assertions and the scan enables of the placed database). On a clean clone of commit 5595eb4
 with an empty HOME, `.ci/run` passed in 1,230 s, with an eight-thread detailed route running
 on the same machine; the bench part took about five minutes and the flow part the rest. That
-is just over the 20 minutes that CI aims at.
+is just over the 20 minutes that CI aims at. CI passed on commit 63373f6 in 1,234 s.
 
 Outside CI:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stage by stage; a stage is rebuilt when the content of its inputs changes. The router stops after eight iterations (`ROUTE_END_ITERATION`) |
-| `make eco` | hold repair on the routed database by threshold-voltage swaps that keep every outline, in each mode's constraints at FF, then a setup check of each mode at SS (flow/eco.tcl); `ECO=0` passes the routed database on unchanged |
+| `make eco` | on the routed database, by threshold-voltage swaps that keep every outline: the mesh trunk moved into its insertion window at SS, then hold repair in each mode's constraints at FF, then a setup check of each mode at SS (flow/eco.tcl); `ECO=0` passes the routed database on unchanged |
 | `make views` | GDS, abstract LEF, netlist, a SPEF and a Liberty model per corner, the mode constraints as standalone SDC and the scan chains, in build/views, each model checked against the block's own timing |
 | `make signoff` | the flow to GDS, then `signoff run signoff/dunnart_cre.toml $(SIGNOFF_ARGS)` beside the views and every own check below; it fails when any of them fails, when the ECO left a miss or when global route left a pin over the slew margin. A release passes `SIGNOFF_ARGS=--release` |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make scan-shift`, `scan-shift-broken` | shift through all 16 chains of the final netlist, and the same on a broken chain, which must fail |
 | `make occ-netlist`, `occ-netlist-broken` | capture pulses of both clock controllers on the final netlist |
 | `make occ-sdf`, `occ-sdf-broken` | the same with routed delays from an SDF at `GATESIM_CORNER` (SS or FF), about 85 minutes a corner (doc/controller_simulation.rst) |
-| `make clock-tree` | insertion delay and skew per domain at SS and FF from the routed database |
+| `make clock-tree` | insertion delay and skew per domain at SS and FF from the routed database, from the clock pin without derates (the derated figures beside) |
 | `make idle-power`, `idle-power-bad` | idle against full-load standard-cell power at TT |
 | `make vt-share`, `gating-share` | SLVT share of cells and share of flip-flops behind a clock gate |
 | `make model` | the Murphi models |
 
-`make signoff` ran as one command from a clean clone in run release-1.0 (runs/release_1_0.rst):
-3 h 16 min to GDS on eight threads, then the own checks and views beside the sign-off run.
+`make signoff SIGNOFF_ARGS=--release` ran as one command from a clean clone in run release-1.1
+(runs/release_1_1.rst): 3 h 44 min to GDS on eight threads, 4 h 46 min in all with the
+sign-off run, the views and the own checks.
