@@ -333,15 +333,19 @@ The changed rules were read against the statement of work and the interface spec
 only. Of the specification we read the whole text, and worked the cases through Snoops,
 Replayed requests, Release rule, Link layer, Collisions, Disarm and idle, Errors, Limits,
 Registers (STATUS and ERR_SEQ) and Resets. The RTL, the testbench, the reference model,
-the plan, the Murphi models and the run records were not read, so no row below says whether
-the RTL already behaves as suggested. The text of CHI Issue E could not be consulted here.
-The protocol points rest on its rules as commonly known, and rows marked "to confirm" need
-a check against the protocol text.
+the plan, the Murphi models and the run records were not read, so the findings do not say
+whether the RTL already behaved as suggested. The text of CHI Issue E could not be consulted
+here. The protocol points rest on its rules as commonly known, and rows marked "to confirm"
+need a check against the protocol text.
 
 The four rules reviewed are the shadow answer to a line with several holders (shadow
 answer), the drain's write-back of a dirty line without buffered data (drain write-back),
 the limit on clean data asked for by a snoop (snoop data limit) and the limit on PCrdGrants
 ahead of their RetryAcks (grant pool limit).
+
+Release 1.2 settles every finding. R1, R6 and R14 are fixed in the RTL, R4, R10, R12 and
+R15 stand as limits in the interface specification, and the others are settled in its text.
+The last table of this section gives the outcome of each row, checked against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -538,3 +542,122 @@ We found these parts sound:
   enough to test.
 - Grant pool limit. The outcome is stated once in Limits, agrees with the error table and
   the ``ERR_SEQ`` rule, and can be seen at the registers (busy, draining and done).
+
+Outcome in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sections named below are those of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 66 30
+
+   * - #
+     - Outcome
+     - Covered by
+   * - R1
+     - Fixed in the RTL. The released drain already sent the requests for a line one at a
+       time, highest-numbered holder first, because the scoreboard holds a request behind
+       an earlier one to the same slot, so the home could not complete the lower holder's
+       Evict first. What it lacked was a fresh view of the holders: a holder that answered a
+       snoop from the shadow in the meantime was still sent an Evict for a line that it no
+       longer held, and the answer named it while the home had snooped the other. The drain
+       now reads the slot again once each request has retired. Limits
+       states which holder answers a home that snoops a subset of the holders or a node that
+       the shadow does not list, and that the home nodes must match snoop answers by TxnID
+       and count.
+     - disarm (segment 2)
+   * - R2
+     - Stated in Collisions. The RTL already answered one snoop from the shadow at a time,
+       and a search starts after the previous answer's shadow write has reached the bank. A
+       drain read that falls between an answer's search and its write takes the older word,
+       which Collisions also states.
+     - text only
+   * - R3
+     - Stated in Snoops. The recorded owner answers first only when a buffer line holds the
+       dirty data and the snoop is not SnpMakeInvalid. Otherwise the lowest-numbered holder
+       answers first.
+     - text only
+   * - R4
+     - Stated as a limit, with no RTL change. The answer is SnpResp I from the
+       lowest-numbered holder and the slot goes to SC or I, so the holders left send Evict,
+       and a lost store met during the drain is not reported.
+     - disarm (segment 6)
+   * - R5
+     - Stated in Release rule and Snoops. The RTL does not write SC. The retire of a drain
+       request writes the state that the drain read, or I for the last holder that the read
+       found, and clears only its own sharer bit. The search never matches a slot in state
+       I. Because the retire writes the state back, an answer from the shadow that takes a
+       dirty line during another holder's Evict is undone in state, which Limits states.
+     - text only
+   * - R6
+     - Fixed in the RTL. An answer from the shadow to SnpMakeInvalid is SnpResp I without
+       data in every case. The slot's dirty buffer line is not sent, and the end of the drain
+       frees it. Snoops lists the opcode.
+     - disarm (segment 3)
+   * - R7
+     - Kept, for the reason that the row allows. The only way to reach a dirty buffer line
+       whose recorded owner is no longer a holder is a SnpMakeInvalid for another node's
+       MakeUnique, answered from a record without data, which leaves the buffer line behind.
+       Its data is older than the store that followed, so writing it back would put stale
+       data in memory and hide the lost store. The drain sends zero data with Resp I from the
+       lowest-numbered holder and sets divergence, as before.
+     - disarm (segment 4)
+   * - R8
+     - Stated in Disarm and idle and Limits. The RTL already left the writer out of the
+       Evicts, so no node sends both. The lowest-numbered holder sends WriteBackFull in place
+       of its Evict, and the home nodes must accept a WriteBackFull with Resp I from a node
+       that they hold as SC.
+     - disarm (segment 5)
+   * - R9
+     - Stated in Disarm and idle and Errors. The RTL sets divergence when the drain takes a
+       buffer line for the zero data, before the WriteBackFull is sent. ``ERR_SEQ`` takes 0
+       if no error came first, the drain runs to its end, and a stop never holds the drain's
+       requests.
+     - text only
+   * - R10
+     - Stated as a limit, with no RTL change. The drain's dirty line without data sets
+       divergence with ``ERR_SEQ`` 0. Only the drain sets divergence while ``CTRL.ARM`` is
+       clear, so software that reads STATUS before it disarms can tell the two cases apart.
+     - disarm (segment 7)
+   * - R11
+     - Stated in Limits. The limit is headed "Data asked for by a snoop that the engine does
+       not hold" and names the clean and the dirty case with the reason. A data record ahead
+       of a snoop-response record is not offered, because the decoder takes any record but
+       its request after a data record as a sequence error.
+     - text only
+   * - R12
+     - Stated as a limit, with no RTL change. The slot takes the record's post-state and
+       post-sharers, so the requester that answered I can stay a holder. Later answers from
+       the shadow can come from it, and the drain sends Evict from it, which the home nodes
+       must accept.
+     - errors (last segment)
+   * - R13
+     - Stated in Limits. With N the cycle in which the engine finds no buffer line,
+       divergence is set at the end of cycle N + 1, the last first send can be granted in
+       cycle N + 3, and the record leaves the queue in cycle N + 3 or later. The order of the
+       answer and a request granted up to cycle N + 3 is free.
+     - text only
+   * - R14
+     - Fixed in the RTL by the second of the two fixes. The pool stays at four grants, and
+       once disarmed an entry that waits for a PCrdGrant is dropped like an unissued one, so
+       the drain ends after a pool overflow without a mesh reset. A pool of ``SB_ENTRIES``
+       (30) grants, synthesized alone on the released RTL, added 2,327 cells and 344 um2,
+       416 of them flip-flops and clock gates, each of which the ECO would have to place,
+       clock and stitch into the scan chains of the routed block. The drop, synthesized the
+       same way, added 253 cells and 25 um2 with no flip-flop. Both figures include the
+       mapper's own variation between runs, since the drop itself is two gates an entry. The
+       drop leaves the lost credit with the home. The
+       overflow still stops the replay with ``capacity_error``, and a drain request whose
+       grant is lost to a full pool still keeps the drain waiting, as Limits states.
+     - retry (segments 1 and 2)
+   * - R15
+     - Stated as a limit, with no RTL change. ``ERR_SEQ`` 0 has the causes that Limits lists,
+       and no field gives the cause. The error bit, and whether ``CTRL.ARM`` was clear, narrow
+       it down.
+     - disarm (segments 7 and 8), retry (segment 1)
+   * - R16
+     - Stated in Collisions and Registers. ``STATUS.draining`` is set one mesh cycle after
+       ``CTRL.ARM`` is cleared and falls when the last drain request has retired, which is
+       before ``STATUS.busy`` falls, not with it.
+     - text only

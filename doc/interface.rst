@@ -397,8 +397,12 @@ become ready, so their order at the pins is free.
 
 When an entry retires, the slot's shadow word is written with state = post-state, the
 requester's sharer bit set (cleared when the post-state is I, and for every drain request),
-home = TgtID, NS from the request, and the low three bits of the sequence number. The shadow
-is cleared to state I with no sharers after a mesh reset and each time the engine is armed.
+home = TgtID, NS from the request, and the low three bits of the sequence number. A drain
+request's post-state is the state that the drain read from the slot, or I when its requester
+was the last holder that the read found. Its retire writes that state even if a snoop
+answered from the shadow has changed it since the read, and it keeps the other sharer bits
+as they stand, so a holder that such an answer removed stays removed. The shadow is cleared
+to state I with no sharers after a mesh reset and each time the engine is armed.
 The clear writes one row of both banks a cycle and takes 256 mesh cycles, during which
 allocation and snoop answers from the shadow wait. The shadow word is laid out as
 follows.
@@ -441,27 +445,37 @@ order.
 
 A snoop is answered from the shadow when its wait expires, and at once while the engine is
 disarmed and still busy. Both shadow banks are searched for its line address (up to 256
-reads in each bank).
+reads in each bank). A slot in state I does not match, so a line that no requester holds is
+not found.
 
 - If a slot holds the line in UD or SD and a dirty buffer line holds its data, the answer is
   SnpRespData I_PD with that line, from the owner recorded with it.
+- SnpMakeInvalid is the exception. It is always answered SnpResp I without data, from the
+  lowest-numbered holder. The slot's dirty buffer line is not sent, and the end of the
+  drain frees it.
 - Otherwise the answer is SnpResp I without data, from the lowest-numbered holder in the
   slot's sharers.
 - SrcID is ``NODE_BASE`` plus the answering holder, or ``NODE_BASE`` when the line is not
-  found or has no holder.
+  found or is found with no holder. A line that is not found leaves the shadow unwritten.
 - Only the answering holder gives the line up, whatever the snoop opcode. Its sharer bit is
   cleared, and the slot goes to SC while other holders are left, or to I when none is. Dirty
-  data leaves with the first answer, so the holders left keep the line clean.
+  data that a buffer line holds leaves with the first answer other than SnpMakeInvalid, so
+  the holders left keep the line clean. A dirty line without a buffer line is covered under
+  Limits.
 
 A home that snoops two holders of one line sends two identical flits, and the engine answers
-one from each holder, the lowest-numbered first.
+one from each holder. When a buffer line holds the line's dirty data, the first answer comes
+from the owner recorded with it (SnpMakeInvalid excepted), and otherwise from the
+lowest-numbered holder. The next answer comes from the lowest-numbered holder left.
 
 While the engine is disarmed and idle, the shadow is not searched. The idle responder answers
 each snoop with SnpResp I, SrcID ``NODE_BASE``, TgtID the snoop's SrcID, TxnID the snoop's
 TxnID and the snoop's QoS.
 
-Forwarding snoops (SnpSharedFwd and the rest) and stash snoops are not supported, so the
-home nodes must not send them to the engine's node IDs.
+The engine answers SnpShared, SnpClean, SnpOnce, SnpNotSharedDirty, SnpUnique,
+SnpCleanShared, SnpCleanInvalid and SnpMakeInvalid. Forwarding snoops (SnpSharedFwd and the
+rest) and stash snoops are not supported, so the home nodes must not send them to the
+engine's node IDs.
 
 Link layer
 ~~~~~~~~~~
@@ -521,9 +535,10 @@ The table gives the outcome wherever two requests meet on one address or resourc
        finds a line for a write-back without buffered data.
    * - Retire, snoop update and allocation on one shadow slot
      - One bank access a cycle, in the order retire or snoop write, snoop read, allocation
-       read. A read that meets a write to the same slot takes the written word by bypass. No
-       retire is picked while a snoop update is between its read and its write, so the snoop
-       write lands before the retire of the request that provoked the snoop.
+       read, search read, drain read. A read that meets a write to the same slot takes the
+       written word by bypass. No retire is picked while a snoop update is between its read
+       and its write, so the snoop write lands before the retire of the request that
+       provoked the snoop.
    * - A snoop against a request of the engine's that is still outstanding
      - The snoop is answered when its record reaches the head of the queue. It does not wait
        for the request. The snoop update reaches the shadow before that request retires. A
@@ -535,6 +550,19 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - Two snoops to one line whose records are queued
      - Answered in log order. Two snoops with identical flits (for example one home snooping
        two sharers) match the two records in turn.
+   * - Two snoops answered from the shadow
+     - One at a time, in an order that is free. A search starts only after the previous
+       answer's shadow write has reached the bank, so it sees that answer. Two identical
+       snoops to a line with two holders are therefore answered from different holders.
+   * - A snoop answered from the shadow on a line whose drain request is outstanding
+     - The answer removes its holder from the slot, and the drain reads the slot again once
+       the request has retired, so it sends nothing more for that holder. A drain read that
+       falls between the answer's search and its shadow write takes the word from before the
+       answer, so the drain can still send Evict from the holder that the answer gave up. The
+       home sees that Evict as one that crossed the snoop.
+   * - A PCrdGrant that finds no waiting entry while the pool holds four grants
+     - The grant is lost and ``STATUS.capacity_error`` is set. The outcome is given under
+       Limits (PCrdGrants ahead of their RetryAcks).
 
 Disarm and idle
 ---------------
@@ -544,29 +572,45 @@ Clearing ``CTRL.ARM`` starts the drain:
 1. ``trace_ready`` falls within about three ``trace_clk`` cycles. Words accepted in that
    window, words left in the FIFO, and a record that the decoder holds but has not allocated
    are discarded.
-2. Requests not yet granted are dropped. Granted requests complete and retire.
+2. Requests not yet granted are dropped, and so are requests that wait for a PCrdGrant after
+   a RetryAck. Other granted requests complete and retire.
 3. When the scoreboard is empty, every write-data buffer line that does not hold dirty data
    (the data of a dropped write, a reservation) is freed. The shadow is then read slot by
-   slot from 0 to 511. For each
-   slot whose state is not I, each requester in the sharers field gives the line up. The
-   holders that do not own dirty data send Evict, from the highest requester number down.
-   If the state is UD or SD, the owner recorded with the slot's dirty buffer line then sends
-   WriteBackFull with that line's data. Drain requests have Size 64 bytes, SnpAttr 1,
-   MemAttr 0b1101 (WriteBackFull) or 0b0101 (Evict), and NS and TgtID from the shadow word.
-4. When all drain requests have retired, all write-data buffer lines are freed, the transmit
-   link goes to STOP with its credits returned, ``STATUS.busy`` falls, and the mesh clock's
-   main gate closes.
+   slot from 0 to 511. For each slot whose state is not I, each requester in the sharers
+   field gives the line up, one request at a time. If the state is UD or SD, one holder
+   writes the line back. That is the owner recorded with the slot's dirty buffer line if it
+   is still a holder, or else the lowest-numbered holder, which sends WriteBackFull in place
+   of its Evict. The other holders send Evict, from the highest requester number down, and
+   the write-back goes last. After each request the drain waits until it has retired and
+   reads the slot again, so a holder that a snoop answered from the shadow has given up in
+   the meantime sends nothing. Drain requests have Size 64 bytes, SnpAttr 1, MemAttr 0b1101
+   (WriteBackFull) or 0b0101 (Evict), and NS and TgtID from the shadow word.
+4. When all drain requests have retired, all write-data buffer lines are freed and
+   ``STATUS.draining`` falls. The transmit link then goes to STOP with its credits returned,
+   ``STATUS.busy`` falls, and the mesh clock's main gate closes.
 
 Snoops during the drain are answered from the shadow and do not set ``divergence``. Software
 must set ``CTRL.ARM`` again only after ``STATUS.busy`` has fallen. The decoder holds an
 earlier arm until the drain ends, but the trace side would already accept words, and those
 can be lost.
 
-If the shadow shows a line dirty but no buffer line holds its data (a line made dirty by a
-store that the log does not carry), or the recorded owner is not a holder, the
-lowest-numbered holder sends WriteBackFull. Its CopyBackWrData has Resp I, zero data and
-every BE bit low, so the home gives the line up and memory keeps its old data, because the
-engine never held the stored data. ``STATUS.divergence`` is then set with sequence number 0.
+The data of a drain write-back depends on whether a buffer line holds the line:
+
+- When a dirty buffer line holds the data and its recorded owner is still a holder, the
+  owner sends the WriteBackFull with that line's data. Its CopyBackWrData has the Resp of the
+  line's state (UD_PD or SD_PD) and every BE bit set.
+- Otherwise the lowest-numbered holder sends it, and the CopyBackWrData has Resp I, zero data
+  and every BE bit low, so the home gives the line up and memory keeps its old data. This
+  covers a line made dirty by a store that the log does not carry, whose data the engine never
+  held. It also covers a buffer line whose owner has given the line up, which only a
+  SnpMakeInvalid for another node's MakeUnique, answered from a record without data, leaves
+  behind. That data is older than the store that followed, so it is not written.
+  ``STATUS.divergence`` is set when the drain takes a buffer line for the zero data, before
+  the WriteBackFull is sent. ``ERR_SEQ`` takes 0 if no error came first, and the drain runs
+  to its end.
+
+As for any CopyBack, a snoop that has taken the line from the sender since the request was
+sent turns the data into Resp I with every BE bit low.
 
 When the engine is disarmed and idle, the link layer, the credit counters and the idle
 responder stay clocked. The receive link follows the mesh, and a snoop brings the transmit
@@ -597,29 +641,89 @@ when the PCrdGrant pool overflowed), and the record at the head of the snoop que
 
 A stop ends grants and decoding. Granted requests complete, held snoops are still
 answered, and the links stay up. The engine stays armed until software clears ``CTRL.ARM``,
-and the drain then runs as usual. The error bits are cleared by ``ERR_CLEAR`` while the
-engine is disarmed and idle, or by a mesh reset.
+and the drain then runs as usual. A stop never holds the drain's own requests, which skip
+the stop and the pre-state check, so an error raised during the drain does not keep it from
+ending. The error bits are cleared by ``ERR_CLEAR`` while the engine is disarmed and idle,
+or by a mesh reset.
 
 Limits
 ------
 
 Two cases that a sound log can contain are not replayed. Each stops the replay.
 
-- Clean data asked for by a snoop. The engine keeps only dirty data, so a snoop-response
-  record with ``with_data`` set whose slot has no dirty buffer line (for example SnpRespData
-  SC from a requester that got the line in UC) is answered SnpResp I without data. SrcID,
-  TgtID and TxnID are as in any answer from a record. ``STATUS.divergence`` is set as the
-  answer is made, and ``ERR_SEQ`` takes the record's sequence number if no error came first.
-  The slot still takes the record's ``post_state`` and ``post_sharers``, so the drain later
-  sends Evict from that requester.
+- Data asked for by a snoop that the engine does not hold. A snoop-response record with
+  ``with_data`` set whose slot has no dirty buffer line is answered SnpResp I without data.
+  That covers clean data (SnpRespData SC from a requester that got the line in UC) and dirty
+  data that the engine never held (SnpRespData I_PD or SC_PD for a line made dirty by
+  MakeUnique or by a store after a clean fill, which is common in a log with stores). The
+  engine keeps only the dirty data that the mesh returns with a PassDirty response, because
+  the log carries no store data and keeping clean read data would take a buffer line for
+  every read. SrcID, TgtID and TxnID are as in any answer from a record, and ``ERR_SEQ``
+  takes the record's sequence number if no error came first.
+
+  Let N be the mesh cycle in which the engine finds that the slot has no dirty buffer line.
+  ``STATUS.divergence`` is set at the end of cycle N + 1, and no logged request is granted
+  for its first send after cycle N + 3. The record leaves the queue in cycle N + 3 or later,
+  later when the shadow write or TXRSP stalls. The order at the pins of the answer and a
+  request granted up to cycle N + 3 is therefore free.
+
+  The slot still takes the record's ``post_state`` and ``post_sharers``, so the requester
+  that answered I can stay a holder in the shadow. A later answer from the shadow can then
+  come from it, and the drain sends Evict from it, although the home holds it as I. The home
+  nodes must accept both.
 - PCrdGrants ahead of their RetryAcks. At most four grants that no entry waits for are kept
   in the pool. A grant that finds no waiting entry and a full pool is lost, and
   ``STATUS.capacity_error`` is set when it arrives, with ``ERR_SEQ`` 0 if no error came
-  first. A request whose RetryAck then finds no grant is never sent again. It does not
-  retire, so ``STATUS.done`` stays low, and after ``CTRL.ARM`` is cleared the drain waits
-  for it with ``STATUS.busy`` and ``STATUS.draining`` high until a mesh reset. The home nodes
-  must therefore never have more than four PCrdGrants to the engine's node IDs in flight
-  ahead of their RetryAcks.
+  first. A request whose RetryAck then finds no grant is not sent again, so ``STATUS.done``
+  stays low. Once ``CTRL.ARM`` is cleared, that request is dropped with every other request
+  that waits for a PCrdGrant, and the drain runs to its end without a mesh reset.
+
+  A credit granted for a dropped request, or lost to the full pool, stays with the home. The
+  pool goes on taking grants during the drain, sets ``capacity_error`` when it overflows,
+  and is emptied when the drain ends, so a later replay does not get the grants left in it
+  either. The drain's own requests are never dropped. If the pool is full, for example of
+  grants that arrived for dropped requests, a PCrdGrant for a drain request that arrives
+  ahead of its RetryAck is lost as well, and the drain then waits for that request with
+  ``STATUS.draining`` high until a mesh reset.
+
+The home nodes must allow for the following outcomes of the drain and of answers from the
+shadow.
+
+- An answer from the shadow names a holder, not the snooped node, because the SNP flit
+  carries no TgtID. A home that snoops a subset of the holders for another reason gets the
+  answer from the lowest-numbered holder left, or from the recorded owner of buffered dirty
+  data. A home that snoops a node that the shadow does not list gets the answer in the same
+  way, or from ``NODE_BASE`` + 0 when the shadow lists no holder or does not hold the
+  line. The home nodes must therefore accept
+  a snoop answer from any of the engine's node IDs and match it by TxnID and count.
+- The holder that writes back a dirty line need not be the node that the home holds as
+  owner. The home nodes must accept a WriteBackFull with Resp I from a node that they hold as
+  SC.
+- A dirty line that no buffer line holds is answered from the shadow with SnpResp I from the
+  lowest-numbered holder, and the slot goes to SC while other holders are left, or to I.
+  When the drain reaches the slot later, those holders send Evict and no WriteBackFull is
+  sent, although the home may hold one of them as the dirty owner. While the engine is armed
+  such an answer comes only from an expired wait, which sets ``divergence``. During the drain
+  the lost store is not reported.
+- If a snoop answered from the shadow gives up a dirty line while another holder's Evict of
+  it is outstanding, that Evict's retire writes the dirty state back (see Release rule). If
+  holders are left, the drain then writes the line back from one of them. The write-back
+  carries the buffer line's data if the answer left it (after SnpMakeInvalid), and otherwise
+  zero data, with ``divergence`` set.
+
+Two outcomes of the error report need care from software.
+
+- A line that a sound log leaves dirty without buffered data (after a MakeUnique, or a store
+  after a clean fill) and that is still held at disarm sets ``divergence`` in the drain, with
+  ``ERR_SEQ`` 0 if no error came first. While ``CTRL.ARM`` is clear only the drain sets
+  ``divergence``, so software that reads ``STATUS`` before it clears ``CTRL.ARM`` can tell
+  this case from a divergence in the replay. Like any error it must be cleared by
+  ``ERR_CLEAR`` before the engine is armed again, or the next replay stops at once.
+- ``ERR_SEQ`` reads 0 for a PCrdGrant pool overflow, for a divergence found with an empty
+  snoop queue and for a drain's dirty line without data, and also for a record numbered 0,
+  because the first record after arming sets the base. No field gives the cause. The error
+  bit tells the pool overflow from the other two, and a divergence that is first seen after
+  ``CTRL.ARM`` is cleared comes from the drain.
 
 Registers
 ---------
@@ -691,6 +795,9 @@ states.
 
 - STATUS.armed reads back CTRL.ARM. STATUS.busy is high while the scoreboard holds an entry,
   the drain runs, the FIFO holds words, a snoop is held or the transmit link is out of STOP.
+- STATUS.draining is set one mesh cycle after CTRL.ARM is cleared from 1, and falls when the
+  last drain request has retired and the buffer lines are freed. STATUS.busy can stay high
+  after it, while the transmit link goes to STOP and held snoops are answered.
 - STATUS.done is set when END has been read and all entries have retired. It stays set until
   the engine is armed again after a drain.
 - REQ_COUNT and RETIRE_COUNT clear when ARM is written from 0 to 1. They wrap at 2^32.
@@ -748,3 +855,30 @@ may change only while all resets are asserted.
 ``mesh_rst_n`` may be asserted only together with the reset of the mesh stop and of the home
 nodes, because it drops the links mid-transfer. Disarm, not reset, is the way to stop the
 engine alone.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes the RTL in four places:
+
+- The drain reads the slot again after each of its requests has retired, so a holder that
+  has given the line up to a snoop answered from the shadow sends nothing (Disarm and idle).
+- An answer from the shadow to SnpMakeInvalid is SnpResp I without data in every case
+  (Snoops).
+- Once ``CTRL.ARM`` is cleared, a request that waits for a PCrdGrant is dropped, so the drain
+  ends after a pool overflow without a mesh reset (Disarm and idle, Limits).
+- An answer from the shadow to a snoop whose line is not found comes from ``NODE_BASE``.
+  Before, it took the holder from the last word that the search had read (Snoops).
+
+The following rules are now stated without a change in the RTL:
+
+- the state that a drain request's retire writes (Release rule)
+- the search's match rule, the order of the answers to identical snoops, and the list of snoops that the engine answers (Snoops)
+- one search at a time, a drain read against an answer from the shadow, and a PCrdGrant
+  against a full pool (Collisions)
+- which holder writes a dirty line back, when the drain's ``divergence`` is set, and that a
+  stop never holds the drain (Disarm and idle, Errors)
+- ``STATUS.draining`` (Registers)
+- data that the engine does not hold, the cycle of the stop, node IDs in answers from the
+  shadow, write-backs from SC holders, dirty lines without a buffer line, lost stores and
+  ``ERR_SEQ`` 0 (Limits)
