@@ -10,8 +10,16 @@ design is in *Dunnart-CRE specification*.
 
 Release 1.1 (commit 867a131, run release-1.1) passes the ``signoff`` command at the release
 bars, and every own check of the project, the clock insertion window and the hand-off models'
-check among them. The known limits and the review findings without a fix are listed at the
-end, and every figure here names the run that measured it.
+check among them. The known limits are listed at the end, and every figure here names the
+run that measured it.
+
+Release 1.2 is a functional ECO on release 1.1's final database that fixes review findings
+R1, R6 and R14. It keeps the pins, the outline and the place of every cell that it does not
+replace, so a top that has placed the 1.1 views keeps its floorplan. For the home nodes it
+changes the rules in *Dunnart-CRE interface* (Changes in release 1.2): snoop answers from
+the shadow must be matched by TxnID and count, because their source ID names a holder and
+not the snooped node, and the drain now ends after a PCrdGrant pool overflow without a mesh
+reset. Release 1.2 has not yet had its release run, and its views are not yet issued.
 
 Hand-off views
 --------------
@@ -319,12 +327,15 @@ The open misses stand in ``signoff/pending``, each with its cause and best figur
 integrator should read there. They are listed here by their keys, with what each means at
 integration:
 
-- ``eco-routing`` and ``eco-shift-gated``: the last hold misses are mended by
-  threshold-voltage swaps only. A later change that needs new cells on the routed database
-  has no working incremental route.
-- ``review-drain-snoop``: the changed drain and snoop rules have review findings without a
-  fix. One of them concerns integration, because a lost PCrdGrant leaves the drain waiting
-  until a mesh reset, which is allowed only together with the mesh stop and home nodes.
+- ``eco-routing`` and ``eco-shift-gated``: the release's last hold misses are mended by
+  threshold-voltage swaps only. The functional ECO's route session routes new cells, but
+  the swap stage does not use it.
+- ``review-drain-snoop``: two outcomes of the drain and snoop review stay as limits. One
+  concerns integration: in release 1.2 a drain request whose PCrdGrant is lost to a full
+  pool still leaves the drain waiting until a mesh reset, which is allowed only together
+  with the mesh stop and home nodes. In release 1.1 any lost PCrdGrant does so.
+- ``eco-release-1-2`` and ``dunnart_cre_eco:mutants:all``: release 1.2 is not yet signed
+  off, and its bench misses the mutant bar by one mutant that no port shows.
 - ``shift-hold-false-paths``: the timing of ``scan_en`` against the first and last shift
   edges rests on its constraint.
 - ``bench-identical-snoops``, ``bench-capacity-count``, ``bench-record-queue``,
