@@ -224,7 +224,7 @@ ECO_PLAN_HASH := $(shell echo $(ECO_SYNTH_HASH) $(FINISH_HASH) $(call digest,too
 ECO_LAYOUT_HASH := $(shell echo $(ECO_PLAN_HASH) $(call digest,flow/eco_patch.tcl flow/eco_route.tcl) | sha256sum | cut -c1-16)
 ECO_SWAP_HASH := $(shell echo $(ECO_LAYOUT_HASH) $(ECO_HASH) | sha256sum | cut -c1-16)
 
-.PHONY: eco_src eco_synth eco_plan eco_layout eco_except eco_swaps eco_finish eco_bench eco_views eco_checks
+.PHONY: eco_src eco_synth eco_plan eco_layout eco_image eco_except eco_swaps eco_finish eco_bench eco_views eco_checks
 
 # The copy's design file names its files from the copy's folder, and signoff reads paths from
 # the project's root, so a second design file is written with the paths from the root.
@@ -267,6 +267,12 @@ $(ECO_STAMPS)/layout.$(ECO_LAYOUT_HASH): $(ECO_STAMPS)/plan.$(ECO_PLAN_HASH)
 		ECO_NETS=$(abspath $(ECO_RESULTS))/5_eco_patch_nets.txt ECO_DB_OUT=$(abspath $(ECO_RESULTS))/5_3_fillcell.odb \
 		ECO_REPORT=$(abspath $(ECO_REPORTS))/5_eco_patch.rpt
 	touch $@
+
+# A picture of the new cells' places on the patched database.
+eco_image: eco_layout
+	ECO_IMAGE_DB=$(ECO_RESULTS)/5_eco_patch.odb ECO_IMAGE_BOXES=$(ECO_DIR)/eco_cells.txt \
+		openroad -exit -no_init tools/eco_cells.tcl > $(ECO_DIR)/eco_cells.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) tools/eco_image.py $(ECO_DIR)/eco_cells.txt $(ECO_DIR)/eco_cells.png
 
 # The cells that the patch sweeps, as [frozen] lists them under except.
 eco_except: eco_layout

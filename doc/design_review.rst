@@ -642,7 +642,7 @@ Sections named below are those of the interface specification.
      - Fixed in the RTL by the second of the two fixes. The pool stays at four grants, and
        once disarmed an entry that waits for a PCrdGrant is dropped like an unissued one, so
        the drain ends after a pool overflow without a mesh reset. A pool of ``SB_ENTRIES``
-       (30) grants, synthesized alone on the released RTL, added 2,327 cells and 344 um2,
+       (30) grants, synthesized alone on the released RTL, added 2,327 cells and 338 um2,
        416 of them flip-flops and clock gates, each of which the ECO would have to place,
        clock and stitch into the scan chains of the routed block. The drop, synthesized the
        same way, added 253 cells and 25 um2 with no flip-flop. Both figures include the

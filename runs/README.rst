@@ -140,7 +140,18 @@ global placer's density overflow until global routing gives its own.
      - 0 (router and signoff's drc)
      - 21,634 (final, 16,079 cells and 5,555 macros)
      - `release_1_1.rst`_
+   * - eco-1.2-dev
+     - functional ECO on release-1.1's final database: plan and patch, detailed route stopped
+       once by DRT-1231 and started again, not finished in the session
+     - +19.5 at the new endpoints (placement estimates)
+     - n/a
+     - +13.8 at the new endpoints (placement estimates)
+     - n/a (the incremental global route prints none)
+     - 8,879 after the first attempt's second iteration
+     - n/a
+     - `eco_1_2_dev.rst`_
 
+.. _eco_1_2_dev.rst: eco_1_2_dev.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _pass3.rst: pass3.rst
