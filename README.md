@@ -111,7 +111,7 @@ check, `signoff run --early` on the placed database, and the shift hold checks (
 assertions and the scan enables of the placed database). On a clean clone of commit 5595eb4
 with an empty HOME, `.ci/run` passed in 1,230 s, with an eight-thread detailed route running
 on the same machine; the bench part took about five minutes and the flow part the rest. That
-is just over the 20 minutes that CI aims at. CI passed on commit 63373f6 in 1,234 s. The patched copy's bench, added for release 1.2, took 83 s alone on this machine (lock, design and bench) and has not yet been timed inside CI.
+is just over the 20 minutes that CI aims at. CI passed on commit 63373f6 in 1,234 s. The patched copy's bench, added for release 1.2, took 42 s as `make eco_bench` from a clean clone on this machine (lock, design and bench) and has not yet been timed inside CI.
 
 Outside CI:
 
