@@ -142,12 +142,12 @@ global placer's density overflow until global routing gives its own.
      - `release_1_1.rst`_
    * - eco-1.2-dev
      - functional ECO on release-1.1's final database: plan and patch, detailed route stopped
-       once by DRT-1231 and started again, not finished in the session
+       by DRT-1231, second attempt stopped as not converging
      - +19.5 at the new endpoints (placement estimates)
      - n/a
      - +13.8 at the new endpoints (placement estimates)
      - n/a (the incremental global route prints none)
-     - 8,879 after the first attempt's second iteration
+     - 8,879 after the first attempt's second iteration, 26,993 after the second attempt's first
      - n/a
      - `eco_1_2_dev.rst`_
 

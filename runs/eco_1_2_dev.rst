@@ -102,9 +102,14 @@ The stop came seven minutes into the third iteration, on the input of a register
 patch did not touch and whose net is not among the 2,732. As the route session is written
 for this case, that net lost its wire and the detailed route started again from pin access,
 so a second attempt costs as much as the first (about an hour), because every iteration
-sweeps the whole die. The second attempt was still running when the session had to end,
-and the run stops there: the swap sessions, finish, the sign-off run on
-``signoff/dunnart_cre_eco.toml`` and the own checks on the ECO's database did not run.
+sweeps the whole die. The second attempt did worse, not better::
+
+    [INFO DRT-0199]   Number of violations = 26993.
+        Completing 30% with 24511 violations.
+
+It was stopped there, 30% into its second iteration, as a route that was not converging in
+the time left. The swap sessions, finish, the sign-off run on the routed database and the
+own checks on the ECO's database did not run.
 
 The picture (``make eco_image``, from the patched database before the route) shows where
 the new cells went, drawn in red and grown by 0.5 um, with the macros in blue.
