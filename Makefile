@@ -167,8 +167,7 @@ VIEWS_CORNERS := slow fast typical
 VIEWS_MODES := func shift capture
 VIEWS_RUN = $(ORFS) run VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_DB=$(abspath $(RESULTS))/6_final.odb
 VIEWS_UNMATCHED := STA-0(349|351|354|363|366|471)\]
-VIEWS_AFTER ?= finish
-views: $(VIEWS_AFTER)
+views: finish
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work
 	for corner in $(VIEWS_CORNERS); do \
@@ -200,140 +199,6 @@ views: $(VIEWS_AFTER)
 		test $$status -eq 0 && grep -q "^MODEL CHECK PASS" $$log || exit 1; \
 	done
 
-# FUNCTIONAL ECO
-# Release 1.2 changes the released database by script. The patches in eco/ are applied to a
-# copy of the project, the copy is synthesized, tools/eco_netlist.py copies the cones that
-# differ into a plan, and flow/eco_patch.tcl places, clocks, stitches and routes them on the
-# release's final database. The release's swap sessions and finish stage then run on the
-# result. Every ECO file lives under build/eco.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_BUILD := $(ECO_DIR)/flow
-ECO_RESULTS := $(ECO_BUILD)/results/asap7/dunnart_cre/base
-ECO_LOGS := $(ECO_BUILD)/logs/asap7/dunnart_cre/base
-ECO_REPORTS := $(ECO_BUILD)/reports/asap7/dunnart_cre/base
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_CONFIG := signoff/dunnart_cre_eco.toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY := Makefile design.json checks constraints doc flow model rtl sim tb tests tools
-ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-ECO_SRC_HASH := $(shell find $(ECO_COPY) $(ECO_PATCHES) -type f -not -name '*.pyc' | LC_ALL=C sort | xargs cat | sha256sum | cut -c1-16)
-ECO_SYNTH_HASH := $(shell echo $(SYNTH_HASH) $(call digest,$(wildcard eco/rtl*.patch)) | sha256sum | cut -c1-16)
-ECO_PLAN_HASH := $(shell echo $(ECO_SYNTH_HASH) $(FINISH_HASH) $(call digest,tools/eco_netlist.py) | sha256sum | cut -c1-16)
-ECO_LAYOUT_HASH := $(shell echo $(ECO_PLAN_HASH) $(call digest,flow/eco_patch.tcl flow/eco_route.tcl) | sha256sum | cut -c1-16)
-ECO_SWAP_HASH := $(shell echo $(ECO_LAYOUT_HASH) $(ECO_HASH) | sha256sum | cut -c1-16)
-
-.PHONY: eco_src eco_synth eco_plan eco_layout eco_image eco_except eco_swaps eco_finish eco_bench eco_views eco_checks
-
-# The copy's design file names its files from the copy's folder, and signoff reads paths from
-# the project's root, so a second design file is written with the paths from the root.
-eco_src: $(ECO_STAMPS)/src.$(ECO_SRC_HASH)
-$(ECO_STAMPS)/src.$(ECO_SRC_HASH):
-	rm -rf $(ECO_SRC) $(ECO_STAMPS)/src.*
-	mkdir -p $(ECO_SRC) $(ECO_STAMPS)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		echo "Applying $$patch"; patch -p1 -s -F0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	python3 tools/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
-	touch $@
-
-# Synthesis follows only the RTL patches, so a bench patch does not start it again.
-eco_synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH)
-$(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH): | $(ECO_STAMPS)/src.$(ECO_SRC_HASH)
-	rm -f $(ECO_STAMPS)/synth.*
-	cd $(ECO_SRC) && $(MAKE) --no-print-directory synth BUILD=$(abspath $(ECO_BUILD)) FLOW_HOME=$(FLOW_HOME)
-	touch $@
-
-eco_plan: $(ECO_STAMPS)/plan.$(ECO_PLAN_HASH)
-$(ECO_STAMPS)/plan.$(ECO_PLAN_HASH): $(ECO_STAMPS)/synth.$(ECO_SYNTH_HASH) $(STAMPS)/finish.$(FINISH_HASH)
-	rm -f $(ECO_STAMPS)/plan.* $(ECO_DIR)/plan.tcl
-	python3 tools/eco_netlist.py $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb \
-		$(ECO_DIR)/plan.tcl
-	touch $@
-
-eco_layout: $(ECO_STAMPS)/layout.$(ECO_LAYOUT_HASH)
-$(ECO_STAMPS)/layout.$(ECO_LAYOUT_HASH): $(ECO_STAMPS)/plan.$(ECO_PLAN_HASH)
-	rm -f $(ECO_STAMPS)/layout.* $(ECO_RESULTS)/5_eco_*.odb $(ECO_RESULTS)/5_3_fillcell.odb
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
-	cp $(TREE_SDC) $(ECO_RESULTS)/5_1_grt.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_eco_patch \
-		ECO_DB_IN=$(abspath $(ECO_RESULTS))/5_eco_start.odb ECO_PLAN=$(abspath $(ECO_DIR))/plan.tcl \
-		ECO_DB_OUT=$(abspath $(ECO_RESULTS))/5_eco_patch.odb ECO_REPORT=$(abspath $(ECO_REPORTS))/5_eco_patch.rpt
-	$(ECO_ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route \
-		DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ECO_DB_IN=$(abspath $(ECO_RESULTS))/5_eco_patch.odb \
-		ECO_NETS=$(abspath $(ECO_RESULTS))/5_eco_patch_nets.txt ECO_DB_OUT=$(abspath $(ECO_RESULTS))/5_3_fillcell.odb \
-		ECO_REPORT=$(abspath $(ECO_REPORTS))/5_eco_patch.rpt
-	touch $@
-
-# A picture of the new cells' places on the patched database.
-eco_image: eco_layout
-	ECO_IMAGE_DB=$(ECO_RESULTS)/5_eco_patch.odb ECO_IMAGE_BOXES=$(ECO_DIR)/eco_cells.txt \
-		openroad -exit -no_init tools/eco_cells.tcl > $(ECO_DIR)/eco_cells.log 2>&1
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) tools/eco_image.py $(ECO_DIR)/eco_cells.txt $(ECO_DIR)/eco_cells.png
-
-# The cells that the patch sweeps, as [frozen] lists them under except.
-eco_except: eco_layout
-	grep '^  removed ' $(ECO_REPORTS)/5_eco_patch.rpt | awk '{print $$2}' | LC_ALL=C sort
-
-# The release's swap sessions, on the patched database.
-ECO_SWAP_RUN = $(ECO_ORFS) run ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_MARGIN=$(ECO_CLOCK_MARGIN) \
-	ECO_SPEF=$(abspath $(ECO_RESULTS))/5_4_eco.spef \
-	ECO_SWAPS=$(abspath $(ECO_REPORTS))/5_4_eco_swaps.txt
-eco_swaps: $(ECO_STAMPS)/swaps.$(ECO_SWAP_HASH)
-$(ECO_STAMPS)/swaps.$(ECO_SWAP_HASH): $(ECO_STAMPS)/layout.$(ECO_LAYOUT_HASH)
-	rm -f $(ECO_STAMPS)/swaps.* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_eco*.odb $(ECO_RESULTS)/5_4_eco.spef \
-		$(ECO_REPORTS)/5_4_eco_swaps.txt $(ECO_BUILD)/eco.failed
-	mkdir -p $(ECO_REPORTS) && touch $(ECO_REPORTS)/5_4_eco_swaps.txt
-	cp $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_4_eco_start.odb
-	$(ECO_SWAP_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract CORNERS=fast ECO_MODE=extract \
-		ECO_DB_IN=$(abspath $(ECO_RESULTS))/5_4_eco_start.odb || \
-		{ echo "ECO FAILED in extraction, and make signoff fails"; touch $(ECO_BUILD)/eco.failed; }
-	previous=5_4_eco_start; \
-	$(ECO_SWAP_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_clock CORNERS=slow ECO_MODE=clock \
-		ECO_DB_IN=$(abspath $(ECO_RESULTS))/$$previous.odb ECO_DB_OUT=$(abspath $(ECO_RESULTS))/5_4_eco_clock.odb || \
-		{ echo "ECO FAILED in the clock step, and make signoff fails"; touch $(ECO_BUILD)/eco.failed; }; \
-	test -e $(ECO_RESULTS)/5_4_eco_clock.odb && previous=5_4_eco_clock; \
-	for mode in $(ECO_MODES); do \
-		$(ECO_SWAP_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode CORNERS=fast ECO_MODE=$$mode \
-			ECO_DB_IN=$(abspath $(ECO_RESULTS))/$$previous.odb ECO_DB_OUT=$(abspath $(ECO_RESULTS))/5_4_eco_$$mode.odb || \
-			{ echo "ECO FAILED in $$mode, and make signoff fails"; touch $(ECO_BUILD)/eco.failed; }; \
-		test -e $(ECO_RESULTS)/5_4_eco_$$mode.odb && previous=5_4_eco_$$mode; \
-	done; \
-	cp $(ECO_RESULTS)/$$previous.odb $(ECO_RESULTS)/5_route.odb
-	for mode in $(ECO_MODES); do \
-		$(ECO_SWAP_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_check_$$mode CORNERS=slow ECO_MODE=$$mode \
-			ECO_CHECK=1 ECO_DB_IN=$(abspath $(ECO_RESULTS))/5_route.odb || \
-			{ echo "ECO FAILED: $$mode misses setup at SS, and make signoff fails"; touch $(ECO_BUILD)/eco.failed; }; \
-	done
-	cat $(ECO_REPORTS)/5_4_eco_swaps.txt
-	$(ECO_ORFS) do-5_route.sdc
-	touch $@
-
-eco_finish: $(ECO_STAMPS)/finish.$(ECO_SWAP_HASH)
-$(ECO_STAMPS)/finish.$(ECO_SWAP_HASH): $(ECO_STAMPS)/swaps.$(ECO_SWAP_HASH)
-	rm -f $(ECO_STAMPS)/finish.*
-	$(ECO_ORFS) do-finish do-gds
-	touch $@
-
-# The views and the own checks run in the copy, on the ECO's database, with the patched RTL.
-ECO_IN_COPY = cd $(ECO_SRC) && $(MAKE) --no-print-directory BUILD=$(abspath $(ECO_BUILD)) FLOW_HOME=$(FLOW_HOME)
-# The patched design's bench, as CI runs it.
-eco_bench: eco_src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
-
-eco_views: eco_finish
-	$(ECO_IN_COPY) views VIEWS_AFTER= VIEWS=$(abspath $(ECO_DIR))/views
-
-eco_checks: eco_finish
-	rm -f $(ECO_DIR)/own_checks.failed
-	for check in $(OWN_CHECKS); do \
-		echo "== $$check"; $(ECO_IN_COPY) $$check || { echo "== $$check FAILED"; touch $(ECO_DIR)/own_checks.failed; }; \
-	done
-	test ! -e $(ECO_DIR)/own_checks.failed
-
 # CHECKS
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff_early
@@ -357,14 +222,12 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
-# CI stops at placement to stay within its time. The benches of the release and of the ECO's
-# patched copy, one after the other, and the flow run side by side,
+# CI stops at placement to stay within its time. The bench and the flow run side by side,
 # because neither waits for the other. Two processes, not make -j, because the flow's own
 # stage targets must run in order.
 ci:
 	mkdir -p build
-	{ $(MAKE) --no-print-directory bench; first=$$?; $(MAKE) --no-print-directory eco_bench; \
-		test $$first -eq 0 -a $$? -eq 0; } > build/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory bench > build/ci_bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory ci_flow; flow=$$?; \
 	wait $$bench; status=$$?; cat build/ci_bench.log; \
 	test $$flow -eq 0 -a $$status -eq 0
@@ -376,36 +239,28 @@ ci_flow: place
 	$(MAKE) --no-print-directory coverage_shift_scan
 
 # FULL SIGN-OFF
-# The release is rebuilt and judged, and the functional ECO is then made on its final database
-# and judged by its own configuration. The release's sign-off run goes on beside the ECO's
-# flow. The own checks and the hand-off views come from the ECO's database, beside the ECO's
-# sign-off run, which takes most of an hour on its own. Every check runs even when one before
-# it fails, and the target fails if any did.
+# Every check runs even when one before it fails, and the target fails if any did. The own
+# checks and the views run beside the sign-off run, which takes most of an hour on its own.
 OWN_CHECKS := reset-x vt-share gating-share clock-tree scan-shift scan-shift-broken occ-netlist \
 	occ-netlist-broken idle-power idle-power-bad
-# The signoff commands have lines of their own, because make -n runs every line that calls
-# $(MAKE). Each runs in the background and leaves a file when it ends. A release passes
+# The signoff command has a line of its own, because make -n runs every line that calls $(MAKE).
+# It runs in the background and leaves a file when it ends. A release passes
 # SIGNOFF_ARGS=--release; --record must run on its own, because a release compares the
 # figures with the committed record.
 SIGNOFF_ARGS ?=
 signoff: finish
-	rm -f build/signoff*.failed build/signoff*.done build/eco_flow.failed $(ECO_DIR)/own_checks.failed
+	rm -f build/signoff.failed build/signoff.done build/own_checks.failed
 	mkdir -p build
 	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff_run.log 2>&1 || touch build/signoff.failed; touch build/signoff.done; } &
-	$(MAKE) --no-print-directory eco_finish || touch build/eco_flow.failed
-	{ signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > build/signoff_eco_run.log 2>&1 || touch build/signoff_eco.failed; touch build/signoff_eco.done; } &
-	$(MAKE) --no-print-directory eco_views || { echo "== views FAILED"; touch $(ECO_DIR)/own_checks.failed; }
-	$(MAKE) --no-print-directory eco_checks || touch $(ECO_DIR)/own_checks.failed
-	while [ ! -e build/signoff.done -o ! -e build/signoff_eco.done ]; do sleep 30; done
+	for check in views $(OWN_CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; touch build/own_checks.failed; }; \
+	done
+	while [ ! -e build/signoff.done ]; do sleep 30; done
 	tail -40 build/signoff_run.log
-	tail -40 build/signoff_eco_run.log
-	@if [ -e $(BUILD)/eco.failed ]; then echo "FAIL the release's ECO left a timing miss or failed (see $(LOGS)/5_4_eco_*.log)"; fi
+	@if [ -e $(BUILD)/eco.failed ]; then echo "FAIL the ECO left a timing miss or failed (see $(LOGS)/5_4_eco_*.log)"; fi
 	@if [ -e $(BUILD)/grt_slew.failed ]; then echo "FAIL slew at global route ($(REPORTS)/5_1_grt_slew.rpt)"; fi
-	@if [ -e build/eco_flow.failed ]; then echo "FAIL the functional ECO's flow stopped"; fi
-	@if [ -e $(ECO_BUILD)/eco.failed ]; then echo "FAIL the functional ECO left a timing miss (see $(ECO_LOGS)/5_4_eco_*.log)"; fi
-	test ! -e build/signoff.failed -a ! -e build/signoff_eco.failed -a ! -e $(ECO_DIR)/own_checks.failed \
-		-a ! -e $(BUILD)/eco.failed -a ! -e $(BUILD)/grt_slew.failed -a ! -e build/eco_flow.failed \
-		-a ! -e $(ECO_BUILD)/eco.failed
+	test ! -e build/signoff.failed -a ! -e build/own_checks.failed -a ! -e $(BUILD)/eco.failed \
+		-a ! -e $(BUILD)/grt_slew.failed
 
 clean:
 	rm -rf $(BUILD)

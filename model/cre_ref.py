@@ -85,6 +85,7 @@ S_IDLE = 1 << 1
 S_TRIGGERED = 1 << 2
 S_DRAIN = 1 << 3
 S_MISSING = 1 << 4
+S_FILTERED = 1 << 5
 
 # Segment flags
 G_CHECK_COUNTS = 1 << 0
@@ -92,6 +93,7 @@ G_CHECK_ERR_SEQ = 1 << 1
 G_INCOMPLETE = 1 << 2
 G_LOG_ORDER = 1 << 3
 G_DRAIN_DIVERGENCE = 1 << 4
+G_HOME_FILTER = 1 << 5
 
 # STATUS bits
 ST_ARMED = 1 << 0
@@ -269,12 +271,16 @@ class Capture:
         return (line >> 5) & 1
 
     # Snoops the home sends before it completes a request
-    def snoop(self, victim, line, opcode, delay, clean_data=False):
+    def snoop(self, victim, line, opcode, delay, clean_data=False, keep_dirty=False):
         holders = self.holders.setdefault(line, {})
         state = holders.get(victim, I)
         with_data = 0
         if opcode in (SNPSHARED, SNPNOTSHAREDDIRTY):
-            if state in (UD, SD):
+            if state in (UD, SD) and keep_dirty:
+                # The owner keeps its dirty copy and answers without data, which CHI does not
+                # allow. Logs use it only to reach a shared dirty line that no buffer line holds.
+                resp, new = RESP_SD, SD
+            elif state in (UD, SD):
                 resp, with_data, new = RESP_SC_PD, 1, SC
             elif state == UC:
                 resp, with_data, new = RESP_SC, 1 if clean_data else 0, SC
@@ -301,7 +307,8 @@ class Capture:
 
     def request(self, requester, line, opcode, latency=40, mode=0, gap=0, pass_dirty=False,
                 retry=False, grant_first=False, pcrd_type=0, corrupt=False, snoop_delay=0,
-                mpam=None, likely_shared=0, data=None, late_retry=False, clean_data=False):
+                mpam=None, likely_shared=0, data=None, late_retry=False, clean_data=False,
+                keep_dirty=False):
         slot = self.slot_of(line)
         holders = self.holders.setdefault(line, {})
         pre = aggregate(holders)
@@ -317,7 +324,8 @@ class Capture:
             for victim in sorted(holders):
                 if victim != requester and holders[victim] in (UC, UD, SD):
                     kind = SNPNOTSHAREDDIRTY if opcode == READNOTSHAREDDIRTY else SNPSHARED
-                    snoops.append(self.snoop(victim, line, kind, snoop_delay, clean_data))
+                    snoops.append(self.snoop(victim, line, kind, snoop_delay, clean_data,
+                                             keep_dirty))
             alone = not any(state != I for victim, state in holders.items() if victim != requester)
             if pass_dirty and alone and opcode in (READSHARED, READNOTSHAREDDIRTY):
                 comp_resp, own = RESP_UD_PD, UD
@@ -437,18 +445,25 @@ class Capture:
             self.snoop_scripts[(self.segment, snoop_seq)] = dict(delay=snoop["delay"], provoke=seq)
         return seq
 
-    def triggered_snoop(self, line, opcode=SNPSHARED, idle=False, drain=False):
-        # A snoop that no record asks for, sent when the test sequence says
+    def triggered_snoop(self, line, opcode=SNPSHARED, idle=False, drain=False, filtered=False):
+        # A snoop that no record asks for, sent when the test sequence says. A filtered one is
+        # sent by a home that has just completed a drain request on the line, to the holders
+        # left in its snoop filter.
         self.extra_snoops.append(dict(segment=self.segment, line=line, opcode=opcode, idle=idle,
-                                      drain=drain))
-        if drain:
+                                      drain=drain or filtered, filtered=filtered))
+        if drain or filtered:
             # Answered from the shadow during the drain by one holder, the owner of a dirty
             # line first, which gives the line up. Any other holder keeps it clean.
+            # SnpMakeInvalid is answered by the lowest holder, and its home drops dirty data.
             holders = self.holders.get(line, {})
             owners = [victim for victim, state in holders.items() if state in (UD, SD)]
-            victims = owners or sorted(victim for victim, state in holders.items() if state != I)
+            victims = sorted(victim for victim, state in holders.items() if state != I)
+            if opcode != SNPMAKEINVALID:
+                victims = owners or victims
             if victims:
-                if holders[victims[0]] in (UD, SD):
+                if opcode == SNPMAKEINVALID:
+                    self.dirty.pop(line, None)
+                elif holders[victims[0]] in (UD, SD):
                     self.mem[line] = self.dirty.pop(line)
                 holders.pop(victims[0])
                 for victim in holders:
@@ -665,10 +680,14 @@ def replay(capture):
             if extra["drain"]:
                 # Answered from the shadow by one holder, which then gives the line up: the
                 # owner of buffered dirty data with that data, else the lowest holder without
-                # data. The slot keeps the other holders in SC.
+                # data. The slot keeps the other holders in SC. SnpMakeInvalid takes no data,
+                # and the buffer line stays until the end of the drain.
                 flags |= S_DRAIN
+                if extra["filtered"]:
+                    flags |= S_FILTERED
                 answer = None
-                if state in (UD, SD) and extra["line"] in dirty_owner:
+                if (state in (UD, SD) and extra["line"] in dirty_owner and
+                        extra["opcode"] != SNPMAKEINVALID):
                     answer = dirty_owner.pop(extra["line"])
                     dirty_slots.discard(capture.slots[extra["line"]])
                     with_data, resp = 1, RESP_I_PD
@@ -690,6 +709,17 @@ def replay(capture):
                                with_data=with_data, resp=resp, src_id=source, flags=flags,
                                home=capture.home_of(extra["line"]), segment=segment["segment"]))
 
+        # The drain writes a dirty line back with its buffer line's data only while the
+        # line's recorded owner still holds it. Otherwise it sends no data and raises
+        # divergence, because a buffer line whose owner has left may hold data that the home
+        # has dropped.
+        drain_divergence = False
+        for line, (state, holding) in shadow.items():
+            buffered = (capture.slots[line] in dirty_slots and line in dirty_owner and
+                        (holding & (1 << dirty_owner[line])) != 0)
+            if state in (UD, SD) and holding and not buffered:
+                drain_divergence = True
+
         armed = options.get("armed", True)
         status |= options.get("status_extra", 0)
         if done and not stopped and not any(request["flags"] & F_STARVED
@@ -707,8 +737,10 @@ def replay(capture):
             flags |= G_INCOMPLETE
         if options.get("log_order", False):
             flags |= G_LOG_ORDER
-        if options.get("drain_divergence", False):
+        if drain_divergence:
             flags |= G_DRAIN_DIVERGENCE
+        if options.get("home_filter", False):
+            flags |= G_HOME_FILTER
         segments.append(dict(
             kind=EXP_KIND_SEG, segment=segment["segment"], log_start=segment["start"],
             log_end=segment["end"], node_base=node_base,
@@ -938,12 +970,20 @@ def retry():
     capture.close_segment(log_order=True)
 
     # Five reads of requester 0 to one home, all retried, whose PCrdGrants overtake their
-    # RetryAcks. Four grants fill the pool and the fifth is lost.
+    # RetryAcks. Four grants fill the pool and the fifth is lost. The disarm drops the read
+    # that waits for it.
     for line in fresh_lines(rng, 5, used):
         capture.request(0, line & ~3, READONCE, latency=20, retry=True, grant_first=True,
                         late_retry=True, pcrd_type=1, gap=40)
     capture.end()
     capture.close_segment(check_err_seq=True)
+
+    # Armed again after that drain, with no mesh reset. Each of the first eight entries is
+    # retried and must wait for its PCrdGrant, which comes after the RetryAck.
+    for number, line in enumerate(fresh_lines(rng, 8, used)):
+        capture.request(number, line, READSHARED, latency=20, retry=True, pcrd_type=1, gap=6)
+    capture.end()
+    capture.close_segment()
     return capture
 
 
@@ -1013,7 +1053,7 @@ def capacity_segment(capture, rng, used, snooped, unlogged_store=False):
     capture.end()
     if snooped:
         capture.triggered_snoop(lines[60], SNPUNIQUE, drain=True)
-    capture.close_segment(check_err_seq=True, drain_divergence=unlogged_store)
+    capture.close_segment(check_err_seq=True)
 
 
 def snoops():
@@ -1078,7 +1118,80 @@ def disarm():
     capture.close_segment(armed=False, check_counts=False,
                           status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS,
                           status_extra=ST_DIVERGENCE)
+    drain_segments(capture, rng, used)
     return capture
+
+
+def drain_segments(capture, rng, used):
+    def held(count):
+        for number, line in enumerate(fresh_lines(rng, count, used)):
+            capture.request((number + 3) % 8, line, READCLEAN, latency=10)
+
+    # Requesters 2 and 5 share a line. Its home completes the first drain request that it
+    # takes on the line and then snoops only the holder left in its snoop filter, with the
+    # snoop ahead of the Comp.
+    shared = fresh_lines(rng, 1, used)[0]
+    capture.request(2, shared, READCLEAN, latency=8)
+    capture.request(5, shared, READCLEAN, latency=8, snoop_delay=1)
+    held(6)
+    capture.end()
+    capture.triggered_snoop(shared, SNPUNIQUE, filtered=True)
+    capture.close_segment(home_filter=True)
+
+    # SnpMakeInvalid during the drain to a line held UD whose data is in a buffer line. The
+    # lines before it keep the sweep away until the snoop has been answered.
+    held(16)
+    owned = fresh_lines(rng, 1, used)[0]
+    capture.request(4, owned, READUNIQUE, latency=10, pass_dirty=True)
+    held(4)
+    capture.end()
+    capture.triggered_snoop(owned, SNPMAKEINVALID, drain=True)
+    capture.close_segment()
+
+    # MakeUnique takes a line from the owner of its buffered dirty data, whose home drops that
+    # data. The buffer line outlives its owner's hold on the line, so the drain gives the line
+    # up without data and raises divergence.
+    taken = fresh_lines(rng, 1, used)[0]
+    capture.request(1, taken, READUNIQUE, latency=10, pass_dirty=True)
+    capture.request(3, taken, MAKEUNIQUE, latency=10, snoop_delay=1)
+    held(4)
+    capture.end()
+    capture.close_segment()
+
+    # A line in SD held by requesters 1, 3 and 6 with no buffer line
+    shared_dirty = fresh_lines(rng, 1, used)[0]
+    capture.request(1, shared_dirty, MAKEUNIQUE, latency=10)
+    capture.request(3, shared_dirty, READSHARED, latency=10, snoop_delay=1, keep_dirty=True)
+    capture.request(6, shared_dirty, READSHARED, latency=10, snoop_delay=1, keep_dirty=True)
+    held(4)
+    capture.end()
+    capture.close_segment()
+
+    # A line in SD owned by requester 6 and shared by requester 1, with no buffer line,
+    # snooped during the drain. Requester 1 answers SnpResp I and the owner sends Evict, so
+    # the lost store raises no divergence.
+    held(16)
+    lost = fresh_lines(rng, 1, used)[0]
+    capture.request(6, lost, MAKEUNIQUE, latency=10)
+    capture.request(1, lost, READSHARED, latency=10, snoop_delay=1, keep_dirty=True)
+    held(4)
+    capture.end()
+    capture.triggered_snoop(lost, SNPUNIQUE, drain=True)
+    capture.close_segment()
+
+    # A sound log whose MakeUnique leaves a line dirty with no data, so the drain raises
+    # divergence with ERR_SEQ 0
+    capture.request(3, fresh_lines(rng, 1, used)[0], MAKEUNIQUE, latency=10)
+    held(4)
+    capture.end()
+    capture.close_segment(check_err_seq=True)
+
+    # Sequence numbers from 0, so a CRC error on the first read also gives ERR_SEQ 0
+    capture.seq = 0
+    for number, line in enumerate(fresh_lines(rng, 4, used)):
+        capture.request(number + 2, line, READCLEAN, latency=10, corrupt=number == 0)
+    capture.end()
+    capture.close_segment(check_err_seq=True)
 
 
 def regs():

@@ -58,6 +58,7 @@ module cre_drain
     ZERO0,
     ZERO1,
     INJECT,
+    WAIT_HOLDER,
     WAIT_RETIRE
   } drain_state_t;
 
@@ -222,10 +223,19 @@ module cre_drain
             state_q <= INJECT;
           end
         end
+        // One holder of a line at a time, highest-numbered first: the slot is read again
+        // once the request has retired, so a snoop answered from the shadow in the meantime
+        // is seen, and the lowest-numbered holder is never one whose request the home may
+        // already have completed.
         INJECT: begin
           if (inj_ready) begin
             pending_q <= pending_q & ~holder_bit;
-            state_q <= SELECT;
+            state_q <= WAIT_HOLDER;
+          end
+        end
+        WAIT_HOLDER: begin
+          if (sb_empty && alloc_idle) begin
+            state_q <= READ;
           end
         end
         WAIT_RETIRE: begin

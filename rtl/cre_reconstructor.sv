@@ -290,6 +290,7 @@ module cre_reconstructor
   logic divergence_q;
   logic [SEQ_W-1:0] divergence_seq_q;
   logic shadow_dirty;
+  logic make_invalid;
   logic [REQR_W-1:0] shadow_holder;
   logic missing_data;
 
@@ -298,6 +299,7 @@ module cre_reconstructor
   assign start_expired = (state_q == IDLE) && arm && (match_q == '0) && (expired_q != '0);
 
   assign shadow_dirty = find_hit && ((find_word.state == ST_SD) || (find_word.state == ST_UD));
+  assign make_invalid = held_opcode_q[sel_q] == SNP_MAKEINVALID;
   assign missing_data = (state_q == LOOKUP) && (lookup_wait_q == 2'd0) && want_data_q && !lk_hit;
 
   logic [7:0] find_sharers;
@@ -406,10 +408,12 @@ module cre_reconstructor
     end
 
     // A line held dirty is given up with its data, any other line is given up clean.
+    // SnpMakeInvalid is always answered I without data, because its home discards the line;
+    // the buffer line stays until the drain's end frees it.
     if (state_q == FIND_WAIT && find_done) begin
-      requester_q <= shadow_holder;
-      resp_q <= shadow_dirty ? RESP_I_PD : RESP_I;
-      want_data_q <= shadow_dirty;
+      requester_q <= find_hit ? shadow_holder : '0;
+      resp_q <= (shadow_dirty && !make_invalid) ? RESP_I_PD : RESP_I;
+      want_data_q <= shadow_dirty && !make_invalid;
       update_q <= find_hit;
       lookup_slot_q <= find_slot;
       lookup_wait_q <= 2'd2;

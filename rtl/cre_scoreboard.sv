@@ -583,7 +583,9 @@ module cre_scoreboard
     // Drain requests skip the pre-state check and ignore stop, so a drain always finishes.
     assign first_send = valid_q[e] && cv_q[e] && !(|dep_q[e]) && (drain_q[e] || (copy_q[e].state == pre_q[e])) && !issued_q[e] && (drain_q[e] || go_q);
     assign resend = valid_q[e] && retry_q[e] && cgrant_q[e];
-    assign drop[e] = !arm && valid_q[e] && !issued_q[e] && !drain_q[e] && !grant[e];
+    // Once disarmed, an entry that waits for a PCrdGrant is dropped as well, because its grant
+    // may have been lost to a full pool and the home keeps no transaction for a retried request.
+    assign drop[e] = !arm && valid_q[e] && !drain_q[e] && !grant[e] && (!issued_q[e] || (retry_q[e] && !cgrant_q[e]));
     assign ready_d[e] = (first_send || resend) && !grant[e] && !hit[e] && !drop[e];
   end
 

@@ -80,6 +80,7 @@ module cre_tb_mesh
   logic [11:0] snp_txn [0:MAX_SNP-1];
   logic [1:0] snp_beats [0:MAX_SNP-1];
   logic [511:0] snp_data [0:MAX_SNP-1];
+  logic [6:0] snp_target [0:MAX_SNP-1];       // node that the home snooped
 
   // Drain requests, which no record names
   int drain_total;
@@ -92,14 +93,26 @@ module cre_tb_mesh
   logic [1:0] drain_beats [0:MAX_DRAIN-1];
   logic [11:0] drain_txn [0:MAX_DRAIN-1];
   logic [11:0] drain_dbid [0:MAX_DRAIN-1];
+  logic [6:0] drain_home [0:MAX_DRAIN-1];
   logic [2:0] drain_state [0:MAX_DRAIN-1];
   logic [511:0] drain_data_in [0:MAX_DRAIN-1];
   logic [511:0] drain_expect [0:MAX_DRAIN-1];
+  int drain_previous [logic [41:0]];          // last drain request on each line
+
+  // A home that tracks holders in its own snoop filter and matches snoop answers by SrcID
+  localparam int FILTER_WINDOW = 32;
+  logic home_filter;
+  logic [41:0] filter_line;
+  int filter_since;
+  int filter_held [$];                        // drain requests whose Comp the home holds back
+  int filter_snoops [$];
 
   // HOME NODE
   logic [511:0] memory [logic [41:0]];
-  logic [511:0] dirty [logic [41:0]];
+  logic [511:0] dirty [logic [41:0]];        // PassDirty data that a buffer line of the engine holds
   logic unlogged_store [logic [41:0]];        // dirty lines whose data the log never carries
+  logic shadow_taken [logic [41:0]];          // lines that an answer from the shadow gave up
+  logic answered_clean [logic [44:0]];        // {line, requester} answered I in place of logged data
   logic [2:0] holder [logic [44:0]];          // {line, requester} -> line state
   int line_head [logic [41:0]];
   int dbid_owner [logic [11:0]];              // positive: request, negative: drain
@@ -259,6 +272,7 @@ module cre_tb_mesh
       snp_txn[j] = '0;
       snp_beats[j] = '0;
       snp_data[j] = '0;
+      snp_target[j] = '0;
     end
     $display("cases: %0d requests, %0d snoops, %0d segments, %0d pace points from %s",
              req_total, snp_total, segment_total, pace_total, exp_name);
@@ -301,6 +315,10 @@ module cre_tb_mesh
     drain_allowed = 1'b0;
     last_first_send = -1;
     peak_snoop_wait = 0;
+    drain_previous.delete();
+    home_filter = segments[number].flags[G_HOME_FILTER];
+    filter_held.delete();
+    filter_snoops.delete();
   endtask
 
   function automatic int segment_left();
@@ -375,6 +393,15 @@ module cre_tb_mesh
       end
     end
   endtask
+
+  function automatic logic drained_by(logic [41:0] line, logic [2:0] requester);
+    for (int d = 0; d < drain_total; d++) begin
+      if (drain_line[d] == line && drain_requester[d] == requester) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Snoops that reached the engine in the reverse of their logged order
   function automatic int reversed_snoops();
@@ -583,6 +610,7 @@ module cre_tb_mesh
     flit.txn_id = snoop_txn_next;
     flit.src_id = snp[j].home[6:0];
     snp_txn[j] = snoop_txn_next;
+    snp_target[j] = snp[j].src_id[6:0];
     snoop_txn_next = snoop_txn_next + 12'd1;
     push(snp_queue, due, ACT_SNOOP, j, {263'd0, flit});
   endtask
@@ -787,10 +815,25 @@ module cre_tb_mesh
       fail($sformatf("drain request on line %h with NS %b, the line was requested with NS %b",
                      line, flit.ns, line_ns[line]));
     end
+    // A requester that answered I for data that the engine lacks is still a holder in the
+    // shadow, so its Evict is accepted as one of a line that it gave up
+    if (!holder.exists({line, requester}) && flit.opcode == REQ_EVICT &&
+        answered_clean.exists({line, requester})) begin
+      answered_clean.delete({line, requester});
+      holder[{line, requester}] = ST_SC;
+    end
     if (!holder.exists({line, requester})) begin
       fail($sformatf("drain %s on line %h by requester %0d, which does not hold it",
                      flit.opcode == REQ_EVICT ? "Evict" : "WriteBackFull", line, requester));
       return;
+    end
+
+    // After an answer from the shadow has taken a dirty line that the engine never held, the
+    // holders left send Evict, and the store is lost without a report
+    if (flit.opcode == REQ_EVICT && holder[{line, requester}] inside {ST_UD, ST_SD} &&
+        unlogged_store.exists(line) && !dirty.exists(line) && shadow_taken.exists(line)) begin
+      unlogged_store.delete(line);
+      holder[{line, requester}] = ST_SC;
     end
     if (flit.opcode == REQ_EVICT && !(holder[{line, requester}] inside {ST_UC, ST_SC})) begin
       fail($sformatf("Evict of dirty line %h by requester %0d", line, requester));
@@ -798,11 +841,31 @@ module cre_tb_mesh
     if (flit.opcode == REQ_WRITEBACKFULL && !(holder[{line, requester}] inside {ST_UD, ST_SD})) begin
       fail($sformatf("WriteBackFull of clean line %h by requester %0d", line, requester));
     end
+    for (int other = 0; other < drain_total; other++) begin
+      if (!drain_done[other] && drain_line[other] == line && drain_requester[other] == requester) begin
+        fail($sformatf("second drain request on line %h by requester %0d while its first is outstanding",
+                       line, requester));
+      end
+    end
+
+    // Evicts go highest requester first, and the write-back comes last
+    if (drain_previous.exists(line)) begin
+      int previous;
+      previous = drain_previous[line];
+      if (drain_writeback[previous]) begin
+        fail($sformatf("drain request on line %h by requester %0d after the line's WriteBackFull",
+                       line, requester));
+      end else if (flit.opcode == REQ_EVICT && requester > drain_requester[previous]) begin
+        fail($sformatf("drain Evict on line %h by requester %0d after the Evict of requester %0d",
+                       line, requester, drain_requester[previous]));
+      end
+    end
     if (drain_total >= MAX_DRAIN) begin
       fail("too many drain requests");
       return;
     end
     d = drain_total;
+    drain_previous[line] = d;
     drain_total++;
     drain_seen++;
     drain_line[d] = line;
@@ -812,20 +875,110 @@ module cre_tb_mesh
     drain_comp[d] = 1'b0;
     drain_beats[d] = '0;
     drain_txn[d] = flit.txn_id;
+    drain_home[d] = flit.tgt_id;
     drain_state[d] = holder[{line, requester}];
     drain_data_in[d] = '0;
-    drain_expect[d] = dirty.exists(line) ? dirty[line] : line_memory(line);
+    // An if keeps a read of a missing key from adding it, which a wide ?: does in Verilator
+    drain_expect[d] = line_memory(line);
+    if (dirty.exists(line)) begin
+      drain_expect[d] = dirty[line];
+    end
     if (drain_writeback[d]) begin
       drain_dbid[d] = take_dbid(-1 - d);
-      push(rsp_queue, cycle + 5, ACT_DRAIN_DBID, d,
-           {305'd0, response(RSP_COMPDBIDRESP, flit.txn_id, flit.src_id, flit.tgt_id,
+    end
+    if (home_filter && filter_pending(line)) begin
+      if (filter_held.size() == 0) begin
+        filter_line = line;
+        filter_since = cycle;
+      end
+      filter_held.push_back(d);
+      return;
+    end
+    complete_drain(d, cycle + 5);
+  endtask
+
+  task automatic complete_drain(input int d, input int due);
+    logic [6:0] source;
+    source = node_base + {4'd0, drain_requester[d]};
+    if (drain_writeback[d]) begin
+      push(rsp_queue, due, ACT_DRAIN_DBID, d,
+           {305'd0, response(RSP_COMPDBIDRESP, drain_txn[d], source, drain_home[d],
                              drain_dbid[d], 3'd0, 4'd0)});
     end else begin
-      push(rsp_queue, cycle + 5, ACT_DRAIN_COMP, d,
-           {305'd0, response(RSP_COMP, flit.txn_id, flit.src_id, flit.tgt_id, 12'd0, 3'd0,
+      push(rsp_queue, due, ACT_DRAIN_COMP, d,
+           {305'd0, response(RSP_COMP, drain_txn[d], source, drain_home[d], 12'd0, 3'd0,
                              4'd0)});
     end
   endtask
+
+  function automatic logic filter_pending(logic [41:0] line);
+    for (int j = int'(segments[segment].first_snp); j < int'(segments[segment].first_snp) + int'(segments[segment].snp_total); j++) begin
+      if (snp[j].flags[S_FILTERED] && !snp_sent[j] && snp[j].line[41:0] == line) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The filtering home collects the drain requests on its line for a few cycles, completes
+  // the newest, and snoops every holder left in its filter. The Comps wait until the snoops
+  // are answered, as if they had lost the race to the snoops on the way to the engine.
+  task automatic filter_step();
+    int d;
+    logic answered;
+    if (filter_held.size() == 0 || cycle < filter_since + FILTER_WINDOW) begin
+      return;
+    end
+    if (filter_snoops.size() == 0) begin
+      d = filter_held[filter_held.size() - 1];
+      for (int r = 0; r < 8; r++) begin
+        if (r != int'(drain_requester[d]) && holder.exists({filter_line, r[2:0]})) begin
+          int chosen;
+          chosen = -1;
+          for (int j = int'(segments[segment].first_snp); j < int'(segments[segment].first_snp) + int'(segments[segment].snp_total); j++) begin
+            if (snp[j].flags[S_FILTERED] && !snp_sent[j] && snp[j].line[41:0] == filter_line &&
+                !(j inside {filter_snoops})) begin
+              chosen = j;
+              break;
+            end
+          end
+          if (chosen < 0) begin
+            fail($sformatf("the home snoops more holders of line %h than the case lists", filter_line));
+          end else begin
+            schedule_snoop(chosen, cycle + 1);
+            snp_target[chosen] = node_base + r[6:0];
+            filter_snoops.push_back(chosen);
+          end
+        end
+      end
+      if (filter_snoops.size() == 0) begin
+        filter_snoops.push_back(-1);
+      end
+      return;
+    end
+    answered = 1'b1;
+    foreach (filter_snoops[index]) begin
+      if (filter_snoops[index] >= 0 && !snp_answered[filter_snoops[index]]) begin
+        answered = 1'b0;
+      end
+    end
+    if (answered) begin
+      foreach (filter_held[index]) begin
+        complete_drain(filter_held[index], cycle + 2);
+      end
+      filter_held.delete();
+      filter_snoops.delete();
+    end
+  endtask
+
+  function automatic logic snooped(logic [41:0] line, logic [6:0] source);
+    for (int j = 0; j < snp_total; j++) begin
+      if (snp_sent[j] && !snp_answered[j] && snp[j].line[41:0] == line && snp_target[j] == source) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // TXRSP
   task automatic take_response(input rsp_flit_t flit);
@@ -927,6 +1080,10 @@ module cre_tb_mesh
       fail($sformatf("snoop seq %0d on line %h answered from SrcID %h, expected %h", snp[j].seq,
                      snp[j].line[41:0], source, snp[j].src_id[6:0]));
     end
+    if (home_filter && !snooped(snp[j].line[41:0], source)) begin
+      fail($sformatf("snoop answer on line %h from SrcID %h, a node that the home did not snoop",
+                     snp[j].line[41:0], source));
+    end
     if (snp[j].flags[S_UNLOGGED]) begin
       if (cycle - snp_sent_cycle[j] < int'(segments[segment].snp_wait)) begin
         fail($sformatf("unlogged snoop answered after %0d cycles, before SNP_WAIT %0d",
@@ -949,12 +1106,18 @@ module cre_tb_mesh
     snp_answered[j] = 1'b1;
     if (snp[j].flags[S_DRAIN]) begin
       set_holder(snp[j].line[41:0], snp[j].src_id[2:0] - node_base[2:0], ST_I);
+      shadow_taken[snp[j].line[41:0]] = 1'b1;
     end
     if (snp[j].flags[S_TRIGGERED]) begin
       return;
     end
-    state = state_of_resp(snp[j].resp[2:0]);
+
+    // The home takes the answer that it got, SnpResp I for data that the engine lacks
+    state = snp[j].flags[S_MISSING] ? ST_I : state_of_resp(snp[j].resp[2:0]);
     set_holder(snp[j].line[41:0], snp[j].requester[2:0], state);
+    if (snp[j].flags[S_MISSING] && state_of_resp(snp[j].resp[2:0]) != ST_I) begin
+      answered_clean[{snp[j].line[41:0], snp[j].requester[2:0]}] = 1'b1;
+    end
     k = int'(snp[j].provoke);
     if (k < MAX_REQ && req_sent[k]) begin
       req_wait[k]--;
@@ -994,6 +1157,9 @@ module cre_tb_mesh
       if (snp_beats[j] == 2'd0) begin
         j = claim_snoop(j);
       end
+      if (snp[j].snp_opcode[4:0] == SNP_MAKEINVALID) begin
+        fail($sformatf("SnpMakeInvalid on line %h answered with data", snp[j].line[41:0]));
+      end
       if (snp[j].with_data == 0 || snp[j].flags[S_MISSING]) begin
         fail($sformatf("snoop seq %0d answered with data, %s", snp[j].seq,
                        snp[j].flags[S_MISSING] ? "which the engine does not hold" : "log has SnpResp"));
@@ -1029,7 +1195,7 @@ module cre_tb_mesh
       int d;
       logic unknown;
       d = -1 - dbid_owner[flit.txn_id];
-      unknown = unlogged_store.exists(drain_line[d]);
+      unknown = unlogged_store.exists(drain_line[d]) && !dirty.exists(drain_line[d]);
       if (flit.opcode != DAT_COPYBACKWRDATA ||
           flit.resp != (unknown ? RESP_I : drain_state[d] == ST_UD ? RESP_UC_PD : RESP_SD_PD)) begin
         fail($sformatf("drain write-back data on line %h: opcode %h Resp %0d%s", drain_line[d],
@@ -1051,6 +1217,7 @@ module cre_tb_mesh
                            drain_line[d]));
           end
           memory[drain_line[d]] = drain_data_in[d];
+          unlogged_store.delete(drain_line[d]);
         end
         dirty.delete(drain_line[d]);
         finish_drain(d);
@@ -1124,7 +1291,8 @@ module cre_tb_mesh
           set_holder(req[k].line[41:0], req[k].requester[2:0], req[k].hold[2:0]);
         end
 
-        // The store after MakeUnique is not in the log, so the engine never holds its data
+        // The store after MakeUnique is not in the log, so the engine never holds its data.
+        // A buffer line left from an earlier owner holds data that the home has dropped.
         if (req[k].flags[F_DATALESS] && req[k].hold[2:0] == ST_UD) begin
           dirty.delete(req[k].line[41:0]);
           unlogged_store[req[k].line[41:0]] = 1'b1;
@@ -1202,10 +1370,15 @@ module cre_tb_mesh
     holder.delete();
     dirty.delete();
     unlogged_store.delete();
+    shadow_taken.delete();
+    answered_clean.delete();
     line_ns.delete();
     dbid_owner.delete();
     grants.delete();
     line_head.delete();
+    drain_previous.delete();
+    filter_held.delete();
+    filter_snoops.delete();
     for (int index = 0; index < 4096; index++) begin
       txn_busy[index] = 1'b0;
     end
@@ -1259,6 +1432,7 @@ module cre_tb_mesh
       withhold[channel] = 1'b0;
       starved[channel] = 0;
     end
+    home_filter = 1'b0;
     memory.delete();
     clear_state();
   end
@@ -1345,6 +1519,7 @@ module cre_tb_mesh
       if (rxdat_lcrdv) rx_credit(1);
       if (rxsnp_lcrdv) rx_credit(2);
 
+      filter_step();
       send_from(rsp_queue, 0, valid, flit);
       rxrsp_flitv = valid;
       rxrsp_flit = flit[RSP_FLIT_W-1:0];

@@ -5,7 +5,7 @@ package cre_tb_pkg;
   localparam int EXP_DEPTH = 1024;
   localparam int MAX_REQ = 512;
   localparam int MAX_SNP = 128;
-  localparam int MAX_SEGMENT = 8;
+  localparam int MAX_SEGMENT = 16;
   localparam int MAX_DRAIN = 128;
   localparam logic [15:0] NONE = 16'hFFFF;
 
@@ -105,6 +105,7 @@ package cre_tb_pkg;
   localparam int S_TRIGGERED = 2;
   localparam int S_DRAIN = 3;
   localparam int S_MISSING = 4;               // data asked for that the engine does not hold
+  localparam int S_FILTERED = 5;              // sent by the home once it completes a drain request
 
   // Segment flags
   localparam int G_CHECK_COUNTS = 0;
@@ -112,6 +113,7 @@ package cre_tb_pkg;
   localparam int G_INCOMPLETE = 2;
   localparam int G_LOG_ORDER = 3;
   localparam int G_DRAIN_DIVERGENCE = 4;
+  localparam int G_HOME_FILTER = 5;
 
   // REGISTER MAP
   localparam logic [11:0] REG_CTRL = 12'h000;

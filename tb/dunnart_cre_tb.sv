@@ -550,10 +550,10 @@ module dunnart_cre_tb;
     reg_write(REG_CTRL, {17'd0, u_mesh.segments[number].node_base[6:0], 8'h00});
 
     // Snoops that reach the engine while it gives its lines up, sent together as a home
-    // sends them to every holder of a line
+    // sends them to every holder of a line. A filtering home sends its own.
     for (int j = int'(u_mesh.segments[number].first_snp);
          j < int'(u_mesh.segments[number].first_snp) + int'(u_mesh.segments[number].snp_total); j++) begin
-      if (u_mesh.snp[j].flags[S_DRAIN]) begin
+      if (u_mesh.snp[j].flags[S_DRAIN] && !u_mesh.snp[j].flags[S_FILTERED]) begin
         u_mesh.trigger_snoop(j);
       end
     end
@@ -586,6 +586,33 @@ module dunnart_cre_tb;
     if (drained_before >= 0 && u_mesh.drain_total <= drained_before) begin
       fail("the drain had sent all its requests before the snoop was answered");
     end
+  endtask
+
+  // A whole replay, then the drain, the error bits that it leaves and an error clear
+  task automatic replay_and_drain(input int number);
+    exp_seg_t expected;
+    expected = u_mesh.segments[number];
+    replay(number, 20000);
+    disarm_and_drain(number);
+    expect_reg(REG_STATUS, {16'd0, expected.status_value} |
+               (expected.flags[G_DRAIN_DIVERGENCE] ? 32'h0000_0010 : 32'h0), 32'h0000_00F0);
+    expect_reg(REG_ERR_SEQ, expected.err_seq, '1);
+    u_mesh.check_segment(expected.flags[G_INCOMPLETE]);
+    u_mesh.check_drained();
+
+    // A requester that answered SnpResp I for data that the engine lacks stays a holder in
+    // the shadow, so the drain gives the line up for it
+    for (int j = int'(expected.first_snp); j < int'(expected.first_snp) + int'(expected.snp_total); j++) begin
+      if (u_mesh.snp[j].flags[S_MISSING] && u_mesh.state_of_resp(u_mesh.snp[j].resp[2:0]) != ST_I &&
+          !u_mesh.drained_by(u_mesh.snp[j].line[41:0], u_mesh.snp[j].requester[2:0])) begin
+        fail($sformatf("requester %0d answered line %h without its data and sent no drain request for it",
+                       u_mesh.snp[j].requester, u_mesh.snp[j].line[41:0]));
+      end
+    end
+    reg_write(REG_ERR_CLEAR, 32'h1);
+    expect_reg(REG_STATUS, 32'h0, 32'h0000_00F0);
+    expect_reg(REG_ERR_SEQ, 32'h0, '1);
+    expect_reg(REG_CRC_ERR_COUNT, 32'h0, '1);
   endtask
 
   task automatic answer_triggered(input int number, input int limit);
@@ -699,43 +726,27 @@ module dunnart_cre_tb;
     end
     stop_stream();
 
-    // Grants that overtake their RetryAcks fill the pool of four, and the fifth is lost. Its
-    // request waits for ever, so the drain cannot end and only a mesh reset clears the engine.
+    // Grants that overtake their RetryAcks fill the pool of four, and the fifth is lost. The
+    // disarm drops the request that waits for it, so the drain ends with no mesh reset. That
+    // request never retired, so done stays low.
     disarm_and_drain(0);
     u_mesh.check_drained();
     replay(1, 5000);
     stop_stream();
-    reg_write(REG_CTRL, {17'd0, u_mesh.segments[1].node_base[6:0], 8'h00});
-    mesh_cycles(2000);
-    begin
-      logic [31:0] data;
-      reg_read(REG_STATUS, data);
-      if (!data[STATUS_BUSY] || !data[STATUS_DRAINING]) begin
-        fail($sformatf("the drain ended while a request waits for its lost PCrdGrant, STATUS %h", data));
-      end
-    end
+    disarm_and_drain(1);
+    expect_reg(REG_STATUS, 32'h0000_0080, 32'h0000_00FF);
     u_mesh.check_segment(1'b0);
-    reset_mesh_for(100.0);
-    wait_link(400);
-    mesh_cycles(300);
-    expect_reg(REG_STATUS, 32'h0, 32'h0000_00F7);
+    u_mesh.check_drained();
+    reg_write(REG_ERR_CLEAR, 32'h1);
+    replay(2, 5000);
+    stop_stream();
   endtask
 
   task automatic test_errors();
     logic [31:0] data;
     power_up();
     for (int number = 0; number < u_mesh.segment_total; number++) begin
-      replay(number, 20000);
-      disarm_and_drain(number);
-      expect_reg(REG_STATUS, {16'd0, u_mesh.segments[number].status_value} |
-                 (u_mesh.segments[number].flags[G_DRAIN_DIVERGENCE] ? 32'h0000_0010 : 32'h0),
-                 32'h0000_00F0);
-      u_mesh.check_segment(u_mesh.segments[number].flags[G_INCOMPLETE]);
-      u_mesh.check_drained();
-      reg_write(REG_ERR_CLEAR, 32'h1);
-      expect_reg(REG_STATUS, 32'h0, 32'h0000_00F0);
-      expect_reg(REG_ERR_SEQ, 32'h0, '1);
-      expect_reg(REG_CRC_ERR_COUNT, 32'h0, '1);
+      replay_and_drain(number);
     end
   endtask
 
@@ -792,6 +803,12 @@ module dunnart_cre_tb;
     mesh_cycles(200);
     answer_triggered(1, 2000);
     check_registers(1);
+
+    // Drain cases, each after a whole replay
+    reg_write(REG_ERR_CLEAR, 32'h1);
+    for (int number = 2; number < u_mesh.segment_total; number++) begin
+      replay_and_drain(number);
+    end
   endtask
 
   task automatic test_regs();
