@@ -10,7 +10,8 @@ Each port except the clocks, resets, scan and test pins is registered beside its
 control outputs (all ``*_flitv``, ``*_flitpend`` and ``*_lcrdv`` output,
 ``chi_txlinkactivereq``, ``chi_rxlinkactiveack``, ``chi_txsactive``, ``trace_ready`` and
 ``apb_pready``) are forced low from the asserting edge of their domain's reset, before any
-clock edge.
+clock edge. ``trace_ready`` is also forced low by ``mesh_rst_n`` in this way, with no relation
+to ``trace_clk``.
 
 Ports
 -----
@@ -218,7 +219,8 @@ The capture tool must follow three placement rules, and the decoder checks the f
 
 - A data record stands directly before the request that uses it, which has ``has_data`` set
   and the same slot. A request with ``has_data`` and no data record before it, or a data
-  record followed by anything but its request, is a sequence error.
+  record followed by anything but its request, is a sequence error. The decoder checks the
+  data record's slot, not its requester.
 - A snoop-response record stands directly after the request record whose execution provokes
   the snoop, after any earlier snoop-response records for that request.
 - The first use of a line is a request whose pre-state is I.
@@ -311,7 +313,7 @@ DAT flit:
 ===========  ====================  ======  ============================================================
 Bits         Field                 Width   Meaning
 ===========  ====================  ======  ============================================================
-[369:114]    ``data``              256     256 data bits of the beat
+[369:114]    ``data``              256     256 data bits of the beat, not defined in CopyBackWrData with Resp I
 [113:82]     ``be``                32      all ones sent (all zeros in CopyBackWrData with Resp I), ignored when received
 [81]         ``trace_tag``         1       0 sent, ignored
 [80:79]      ``tu``                2       0 sent, ignored
@@ -370,8 +372,8 @@ supported.
   with DataID 0 and beat 1 with DataID 2. NonCopyBackWrData has Resp 0.
   CopyBackWrData has Resp UD_PD, SD_PD, UC or SC for the line's state when the data is sent,
   and Resp I if a snoop has taken the line since the request was sent. CopyBackWrData with
-  Resp I has every BE bit low, so the home gives the line up without writing memory. Every
-  other data flit that the engine sends has BE all ones.
+  Resp I has every BE bit low, so the home gives the line up without writing memory, and its
+  data bytes are not defined. Every other data flit that the engine sends has BE all ones.
 - RetryAck holds the entry until it has a PCrdGrant for its requester (the grant's TgtID),
   from its home (SrcID) and of the RetryAck's PCrdType. A grant goes to the lowest-numbered
   entry that waits for it, or is kept in a pool of four until such a RetryAck comes. The
@@ -384,8 +386,12 @@ supported.
   line is kept for the slot until it is written back, passed on in a snoop answer, or replaced
   by newer dirty data for the slot.
 
-An entry retires when all responses that its row expects have arrived and all flits in its
-row have been sent. Only then is its TxnID free and its post-state written to the shadow.
+An entry retires once the responses that its row expects have arrived, its CompAck has left
+and its write data has been read from the buffer for TXDAT. Only then is its TxnID free and
+its post-state written to the shadow. The data beats can still wait for TXDAT credits, so a
+younger request on the same slot, or a new request on the same TxnID, can reach the pins
+ahead of the older write's data beats. CHI does not order REQ against DAT, and the beats
+carry the home's DBID.
 
 Release rule
 ~~~~~~~~~~~~
@@ -438,8 +444,10 @@ order.
 - After answering, the slot's shadow word takes the record's ``post_state``,
   ``post_sharers`` and sequence bits. The line and home fields are kept.
 - A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record is
-  answered from the shadow, and ``STATUS.divergence`` is set, which stops the replay. The wait
-  counts only while the engine is armed.
+  answered from the shadow. ``STATUS.divergence`` is set when the search for it starts,
+  ahead of its answer, and stops the replay. An expired snoop that matches the head
+  record before its search starts is answered from the record and sets no divergence. The
+  wait counts only while the engine is armed.
 - Each answer carries the snoop's QoS. SnpRespData carries the snoop's address bits [5:4] as
   CCID.
 
@@ -515,14 +523,16 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - Log order. The younger is not granted before the older has retired and its
        post-state is in the shadow. Each older entry on the slot sets a bit in the younger
        entry's dependency vector at allocation, and the bit clears when the older entry
-       retires.
+       retires. The younger can still reach the pins ahead of an older write's data beats
+       (Replayed requests).
    * - A request allocated while a retire on its slot is in flight
      - The allocation takes the retiring entry's word and dependency clear, whichever cycle
        of the shadow pipeline the retire is in. It does not wait on a stale state.
    * - Two requests on one TxnID
      - Cannot happen. The TxnID is the entry index and is freed only at retire, when all
        expected responses have arrived. A late DBIDResp or Comp therefore cannot reach a newer
-       request. ReadReceipt is ignored, so a late one is harmless.
+       request. ReadReceipt is ignored, so a late one is harmless. A new request on the TxnID
+       can reach the pins ahead of the older write's data beats, which carry the home's DBID.
    * - Two users of one write-data buffer line
      - A line is FREE, WRDATA (taken by a data record, then owned by its write), RESERVED
        (taken at the grant of a read that may return dirty data) or DIRTY (holds dirty data
@@ -644,22 +654,31 @@ answered, and the links stay up. The engine stays armed until software clears ``
 and the drain then runs as usual. A stop never holds the drain's own requests, which skip
 the stop and the pre-state check, so an error raised during the drain does not keep it from
 ending. The error bits are cleared by ``ERR_CLEAR`` while the engine is disarmed and idle,
-or by a mesh reset.
+or by a mesh reset. A ``divergence``, ``seq_error`` or ``capacity_error`` bit left set stops
+the next replay at once. A ``crc_error`` bit left set does not.
+
+Let N be the mesh cycle in which the engine finds an error that stops. That is the cycle in
+which the decoder checks the failing record, in which an expired snoop is taken for its
+search, or in which a read finds no free buffer line as it leaves the grant stage. For a
+PCrdGrant that meets the full pool it is the cycle after the one in which the grant is in
+the RXRSP port register. The STATUS bit is set at the end of cycle N + 1. No logged request
+is granted for its first send after cycle N + 3 for ``seq_error`` and ``divergence``, or
+after cycle N + 1 for ``capacity_error``.
 
 Limits
 ------
 
-Two cases that a sound log can contain are not replayed. Each stops the replay.
+Three cases that a sound log can contain are not replayed. The first two stop the replay,
+and the third holds it without an error.
 
 - Data asked for by a snoop that the engine does not hold. A snoop-response record with
   ``with_data`` set whose slot has no dirty buffer line is answered SnpResp I without data.
   That covers clean data (SnpRespData SC from a requester that got the line in UC) and dirty
   data that the engine never held (SnpRespData I_PD or SC_PD for a line made dirty by
-  MakeUnique or by a store after a clean fill, which is common in a log with stores). The
-  engine keeps only the dirty data that the mesh returns with a PassDirty response, because
-  the log carries no store data and keeping clean read data would take a buffer line for
-  every read. SrcID, TgtID and TxnID are as in any answer from a record, and ``ERR_SEQ``
-  takes the record's sequence number if no error came first.
+  MakeUnique). The engine keeps only the dirty data that the mesh returns with a PassDirty
+  response, because the log carries no store data and keeping clean read data would take a
+  buffer line for every read. SrcID, TgtID and TxnID are as in any answer from a record, and
+  ``ERR_SEQ`` takes the record's sequence number if no error came first.
 
   Let N be the mesh cycle in which the engine finds that the slot has no dirty buffer line.
   ``STATUS.divergence`` is set at the end of cycle N + 1, and no logged request is granted
@@ -685,6 +704,10 @@ Two cases that a sound log can contain are not replayed. Each stops the replay.
   grants that arrived for dropped requests, a PCrdGrant for a drain request that arrives
   ahead of its RetryAck is lost as well, and the drain then waits for that request with
   ``STATUS.draining`` high until a mesh reset.
+- A pre-state that the shadow never reaches. A store after a clean fill makes the line UD
+  without a request, so the next request on the line is logged with pre-state UD while the
+  shadow holds UC. That request is never granted and no error is set, so ``STATUS.done``
+  stays low until the engine is disarmed.
 
 The home nodes must allow for the following outcomes of the drain and of answers from the
 shadow.
@@ -696,6 +719,10 @@ shadow.
   way, or from ``NODE_BASE`` + 0 when the shadow lists no holder or does not hold the
   line. The home nodes must therefore accept
   a snoop answer from any of the engine's node IDs and match it by TxnID and count.
+- A logged Evict, WriteBackFull or WriteEvictFull whose post-state is not I leaves its
+  requester's sharer bit set (Release rule). The drain later sends an Evict from that
+  requester, and answers from the shadow can name it. The home nodes must accept an Evict
+  from a node that they hold as I.
 - The holder that writes back a dirty line need not be the node that the home holds as
   owner. The home nodes must accept a WriteBackFull with Resp I from a node that they hold as
   SC.
@@ -713,12 +740,12 @@ shadow.
 
 Two outcomes of the error report need care from software.
 
-- A line that a sound log leaves dirty without buffered data (after a MakeUnique, or a store
-  after a clean fill) and that is still held at disarm sets ``divergence`` in the drain, with
-  ``ERR_SEQ`` 0 if no error came first. While ``CTRL.ARM`` is clear only the drain sets
-  ``divergence``, so software that reads ``STATUS`` before it clears ``CTRL.ARM`` can tell
-  this case from a divergence in the replay. Like any error it must be cleared by
-  ``ERR_CLEAR`` before the engine is armed again, or the next replay stops at once.
+- A line that a sound log leaves dirty without buffered data (after a MakeUnique) and that
+  is still held at disarm sets ``divergence`` in the drain, with ``ERR_SEQ`` 0 if no error
+  came first. While ``CTRL.ARM`` is clear only the drain sets ``divergence``, so software
+  that reads ``STATUS`` before it clears ``CTRL.ARM`` can tell this case from a divergence in
+  the replay. It must be cleared by ``ERR_CLEAR`` before the engine is armed again, or the
+  next replay stops at once (Errors).
 - ``ERR_SEQ`` reads 0 for a PCrdGrant pool overflow, for a divergence found with an empty
   snoop queue and for a drain's dirty line without data, and also for a record numbered 0,
   because the first record after arming sets the base. No field gives the cause. The error
@@ -766,12 +793,12 @@ states.
      - REQ_COUNT
      - RO
      - 0
-     - request flits sent, first sends only
+     - request flits sent, first sends only, drain requests included
    * - 0x014
      - RETIRE_COUNT
      - RO
      - 0
-     - entries retired
+     - entries retired, drain requests included
    * - 0x018
      - ERR_SEQ
      - RO
@@ -832,8 +859,10 @@ may change only while all resets are asserted.
      - After release
    * - ``mesh_rst_n``
      - All CHI control outputs low, so both links drop without the deactivation handshake.
-       ``trace_ready`` low. An APB access in progress, and all accesses during the reset, end
-       with PSLVERR.
+       ``trace_ready`` low from the assertion, as at ``trace_rst_n``, with no relation to
+       ``trace_clk``. The trace source must therefore be reset with the engine or take
+       ``trace_ready`` through a synchronizer at that moment. An APB access in progress, and
+       all accesses during the reset, end with PSLVERR.
      - Registers at their reset values, the engine disarmed, both links in STOP. The shadow
        clear takes the first 256 mesh cycles. The receive link is acknowledged once
        ``chi_rxlinkactivereq`` is seen. APB accesses whose access
@@ -847,10 +876,12 @@ may change only while all resets are asserted.
      - ``trace_ready`` rises no earlier than four ``trace_clk`` cycles after release, and
        only if the engine is armed.
    * - ``apb_rst_n``
-     - ``apb_pready`` low. An access in progress is lost without a response. The registers
-       and the replay are untouched.
-     - An access that is already in its access phase is held with ``apb_pready`` low until the
-       slave is out of reset, three or four ``apb_clk`` cycles, and is then served.
+     - ``apb_pready`` low. An access in progress ends without a response. If its access
+       phase was sampled before ``apb_rst_n`` asserted, it can still take effect in the
+       register file.
+     - An access that is still in its access phase is held with ``apb_pready`` low until the
+       slave is out of reset, three or four ``apb_clk`` cycles, and is then served, again if
+       it had already taken effect.
 
 ``mesh_rst_n`` may be asserted only together with the reset of the mesh stop and of the home
 nodes, because it drops the links mid-transfer. Disarm, not reset, is the way to stop the
