@@ -82,8 +82,9 @@ Request life
   entry's copy, and the entry does not read the shadow again.
 - An entry is ready when its dependency vector is empty and its copy of the shadow state
   equals the logged pre-state. The oldest ready entry is granted, one a cycle.
-- An entry retires when all responses that its opcode expects have arrived and all flits
-  that it owes have left. Only then is its TxnID free and its post-state written to the shadow.
+- An entry retires when all responses that its opcode expects have arrived, its CompAck has
+  left and its write data has been read from the buffer for TXDAT. Only then is its TxnID
+  free and its post-state written to the shadow.
 - The reconstructor answers home-node snoops in log order and checks the CRC-32 of read data
   against the log.
 
@@ -139,8 +140,9 @@ N+2        shadow write register loaded, slot compared against all entries and t
 N+3        word in the bank and forwarded to the dependents' copies, dependency column
            of the retired entry cleared, TxnID free
 N+4        dependent's ``ready`` registered
-N+5        grant registered, TXREQ flit loaded
-N+6        spare
+N+5        grant registered
+N+6        payload read and TXREQ stage loaded
+N+7        flit in the TXREQ port register
 =========  ========================================================================
 
 The dependent is ready at N+4, two cycles inside the budget. A snoop update that is between
@@ -287,7 +289,8 @@ Reset of one domain alone
   engine is armed. If a running replay lost a record, its next record fails the sequence
   check and the replay stops with a sequence error.
 - ``apb_rst_n`` clears the APB front end and the apb side of the handshake. An access in
-  flight is lost without ``apb_pready``. The register file and the replay are untouched.
+  flight ends without ``apb_pready``, but once the mesh side has seen its request it still
+  takes effect in the register file.
 
 The port view of each reset, and the first access after it, are in
 *Dunnart-CRE interface*.
@@ -867,8 +870,9 @@ Building the models settled these points, which the RTL follows:
   it, but a snoop that no engine request provoked can change the slot of a ready entry.
 - The decoder still reads past one held request. With the log rule a valid log does not need
   it, but late records diverge less often with it.
-- The pre-state check never holds back a request that the dependency check has released on a
-  valid log. It guards against logs that the model does not generate.
+- On the modelled logs the pre-state check never holds back a request that the dependency
+  check has released. A store after a clean fill is not modelled, and there the check holds
+  the next request on the line for good (*Dunnart-CRE interface*, Limits).
 - The home node matches CompAck and write data by its DBID, so the engine frees the TxnID
   once it has sent them.
 - A home node must not make WriteUniqueFull data visible before its snoops are done.
