@@ -119,7 +119,12 @@ released in the block by its synchronizers. The rules are:
   fall. A reset is not used for this.
 - ``trace_rst_n`` alone loses the words in the log FIFO. It is safe while the engine is
   disarmed.
-- ``apb_rst_n`` alone loses only the APB access in progress.
+- ``mesh_rst_n`` drops ``trace_ready`` at its assertion, as ``trace_rst_n`` does, with no
+  relation to ``trace_clk``. The trace source must therefore be reset with the engine, or
+  take ``trace_ready`` through a synchronizer at that moment.
+- ``apb_rst_n`` alone ends the APB access in progress without a response. If its access
+  phase was sampled before the reset, it can still take effect in the registers, and an
+  access that the master still holds is served again after the release.
 - ``test_mode`` may change only while all three resets are asserted.
 
 Node IDs and routing
@@ -198,8 +203,15 @@ Timing model
 
 Each Liberty model is written by ``write_timing_model`` from the routed database with its
 extracted parasitics and the func constraints. Each is written in a session with one corner
-loaded, because with several loaded the fast model takes the slow clock-to-output delays. The
-parent must use the models as follows:
+loaded, because with several loaded the fast model takes the slow clock-to-output delays.
+
+The nine macros have a single typical timing view, which the block's timing uses at every
+corner with a 10% derate on the macros' own delays. The block's setup and hold figures at SS
+and FF are therefore estimates for the paths that start or end at a macro. Every port is
+registered beside its pin, so no setup, hold or clock-to-output arc of the models starts or
+ends at a macro.
+
+The parent must use the models as follows:
 
 - The inputs are modelled without a driving cell, clock pins included, because the model
   would otherwise count the BUFx4 of the constraints into every arc. The parent's own

@@ -50,8 +50,8 @@ is ASAP7 SS.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, three modes, SS, TT and FF | 1250 ps and 1428.57 ps, 40 ps uncertainty, 5% OCV | worst +73.4 ps | release-1.1 signoff | met |
-| hold, three modes, SS, TT and FF | no violation | worst +5.05 ps (FF); 15 threshold-voltage swaps in the ECO's hold sessions | release-1.1 signoff | met |
+| setup, three modes, SS, TT and FF | 1250 ps and 1428.57 ps, 40 ps uncertainty, 5% OCV | worst +73.4 ps; at SS and FF an estimate for paths that start or end at a macro (single typical view with a 10% derate) | release-1.1 signoff | met |
+| hold, three modes, SS, TT and FF | no violation | worst +5.05 ps (FF); 15 threshold-voltage swaps in the ECO's hold sessions; at SS and FF an estimate for paths that start or end at a macro (single typical view with a 10% derate) | release-1.1 signoff | met |
 | throughput | at most 2.0 mesh cycles per request | 1.987 | release-1.1 signoff bench | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.4% branches by the design's bench | release-1.1 signoff | met |
 | mutants | 26 of 30 overall, 14 of 20 in control, by the design's bench at a release | 26 of 30 and 15 of 20 | release-1.1 signoff | met |
