@@ -721,8 +721,10 @@ shadow.
   a snoop answer from any of the engine's node IDs and match it by TxnID and count.
 - A logged Evict, WriteBackFull or WriteEvictFull whose post-state is not I leaves its
   requester's sharer bit set (Release rule). The drain later sends an Evict from that
-  requester, and answers from the shadow can name it. The home nodes must accept an Evict
-  from a node that they hold as I.
+  requester, or a WriteBackFull with Resp I when the line is dirty with no buffered owner and
+  that requester is the lowest-numbered holder, and answers from the shadow can name it. The
+  home nodes must accept an Evict or a WriteBackFull with Resp I from a node that they hold
+  as I.
 - The holder that writes back a dirty line need not be the node that the home holds as
   owner. The home nodes must accept a WriteBackFull with Resp I from a node that they hold as
   SC.
