@@ -107,15 +107,64 @@ module cre_shift_hold_tb;
     end
   end
 
+  // FIRST CAPTURE PULSE
+  // The capture constraints check scan_en at the PLL domains' SE pins and test enables on the
+  // sixth PLL edge after the tester's scan_clk rise. That rests on the first pulse at a root
+  // coming at least 5 ns and three PLL periods after that rise: the falling scan_clk edge
+  // retimes scan_en, and the synchronizer's second stage, the pulse register and the gate
+  // follow the first stage. Each capture's first root rise is timed from the rise before
+  // scan_en fell.
+  real trace_period = 1.4286;
+  realtime launch_rise = -1.0;
+  logic mesh_waiting = 1'b0;
+  logic trace_waiting = 1'b0;
+  int pulse_checks = 0;
+
+  always @(negedge scan_en) begin
+    if (test_mode) launch_rise = scan_rise;
+  end
+
+  always @(posedge mesh_capture_d) mesh_waiting = 1'b1;
+  always @(negedge mesh_capture_d) mesh_waiting = 1'b0;
+  always @(posedge trace_capture_d) trace_waiting = 1'b1;
+  always @(negedge trace_capture_d) trace_waiting = 1'b0;
+
+  task automatic check_first_pulse(input string domain, input real period);
+    realtime interval;
+    interval = $realtime - launch_rise;
+    pulse_checks++;
+    $display("first %s capture pulse %0.3f ns after the scan_clk rise, %0.2f periods after 5 ns",
+             domain, interval, (interval - 5.0) / period);
+    if (interval < 5.0 + 3.0 * period - 0.001) begin
+      fail($sformatf("first %s capture pulse %0.3f ns after the scan_clk rise, under 5 ns and three periods",
+                     domain, interval));
+    end
+  endtask
+
+  always @(posedge roots[4] or posedge roots[3]) begin
+    if (mesh_waiting) begin
+      mesh_waiting = 1'b0;
+      check_first_pulse("mesh", u_bench.mesh_period);
+    end
+  end
+
+  always @(posedge roots[2] or posedge roots[1]) begin
+    if (trace_waiting) begin
+      trace_waiting = 1'b0;
+      check_first_pulse("trace", trace_period);
+    end
+  end
+
   // RESULT
   // The bench below ends the run. Each assertion must have been reached often enough to mean
   // something.
   final begin
-    if (root_checks < 100 || edge_checks < 100 || sync_checks < 100) begin
-      fail($sformatf("too few checks: %0d root, %0d edge, %0d synchronizer", root_checks, edge_checks,
-                     sync_checks));
+    if (root_checks < 100 || edge_checks < 100 || sync_checks < 100 || pulse_checks < 2) begin
+      fail($sformatf("too few checks: %0d root, %0d edge, %0d synchronizer, %0d pulse", root_checks,
+                     edge_checks, sync_checks, pulse_checks));
     end
-    $display("shift checks: %0d root, %0d edge, %0d synchronizer", root_checks, edge_checks, sync_checks);
+    $display("shift checks: %0d root, %0d edge, %0d synchronizer, %0d pulse", root_checks, edge_checks,
+             sync_checks, pulse_checks);
     if (errors == 0 && u_bench.errors == 0) begin
       $display("SHIFT HOLD PASS");
     end else begin
