@@ -31,6 +31,7 @@ set test_reference {-clock scan_clk}
 # check's own).
 set port_hold_margin 10
 set shift_mean_latest 0.0
+set shift_mean_earliest 0.0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   source /opt/signoff/sdc.tcl
   set domain_clocks {chi mesh_clk trace trace_clk apb apb_clk}
@@ -42,6 +43,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set port_extra_out($flow_group) 0.0
   }
   lassign [::clock_arrival::measure mesh_clk] flow_clock_name flow_clock_pins flow_means
+  set flow_shift_means {}
   foreach flow_corner [dict keys $flow_means] {
     set flow_shift_mean 0.0
     foreach {flow_group flow_clock} $domain_clocks {
@@ -49,11 +51,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       set flow_shift_mean [expr {$flow_shift_mean + $domain_mean($flow_clock) * $domain_registers($flow_clock) / double($all_registers_count)}]
     }
     set shift_mean_latest [expr {max($shift_mean_latest, $flow_shift_mean)}]
+    lappend flow_shift_means $flow_shift_mean
     foreach {flow_group flow_clock} $domain_clocks {
       set port_extra_in($flow_group) [expr {max($port_extra_in($flow_group), $domain_mean($flow_clock) - $flow_shift_mean)}]
       set port_extra_out($flow_group) [expr {max($port_extra_out($flow_group), $flow_shift_mean - $domain_mean($flow_clock))}]
     }
     puts "Port hold at $flow_corner: shift mean [format %.1f $flow_shift_mean] ps, mesh [format %.1f $domain_mean(mesh_clk)], trace [format %.1f $domain_mean(trace_clk)], apb [format %.1f $domain_mean(apb_clk)]"
+  }
+  if {[llength $flow_shift_means]} {
+    set shift_mean_earliest [tcl::mathfunc::min {*}$flow_shift_means]
   }
   foreach {flow_group flow_clock} $domain_clocks {
     set port_hold_extra(${flow_group}_in) [expr {$port_extra_in($flow_group) + $port_hold_margin}]
@@ -64,10 +70,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source constraints/dunnart_cre_budgets.sdc
 
 # FREE TEST PINS
-# scan_en and test_mode change only between shift and capture, at tester speed, so the flow
-# bounds them by one scan_clk period and keeps no hold relation to the PLL clocks.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# test_mode changes only while every reset is asserted, at tester speed, so the flow bounds it
+# by one scan_clk period and keeps no hold relation to the PLL clocks.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
+
 # The flow times the chains on the PLL clocks, so scan_in gets its shift period as the setup
 # bound and keeps its hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
@@ -82,3 +89,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
   set_false_path -hold -to [get_ports scan_out*]
 }
+
+# SCAN ENABLE
+# scan_en gets the sign-off budget, 4.0 ns after the mean register arrival in shift. That
+# mean is the scan_clk edge before the tree and the estimate above after it, the latest at
+# any corner for setup and the earliest, less the port margin, for hold. The mode flops then
+# take it on the falling scan_clk edge, and the apb registers on the next apb_clk rise, which
+# has scan_clk's period and phase.
+set_input_delay -max [expr {4000 + $shift_mean_latest}] -clock scan_clk [get_ports scan_en]
+set_input_delay -min [expr {$shift_mean_earliest - $port_hold_margin}] -clock scan_clk [get_ports scan_en]
+# The SE pins and test enables of the PLL domains are checked at the sixth PLL edge after the
+# tester's rise, ahead of the first capture pulse, as in capture mode
+# (dunnart_cre_capture.sdc).
+set_multicycle_path -setup -end 6 -from [get_ports scan_en] -to [get_clocks {mesh_clk trace_clk}]
+# Hold is kept on the launching edge, which stands for the last shift edge.
+set_multicycle_path -hold -end 5 -from [get_ports scan_en] -to [get_clocks {mesh_clk trace_clk}]
+# scan_en reaches the scan outputs only through their gates, where sign-off counts both pins
+# from the same mean arrival, so any delay meets hold there. The minimum delay on the scan
+# outputs above is meant for the chains.
+set_false_path -hold -from [get_ports scan_en] -to [get_ports scan_out*]

@@ -3,7 +3,8 @@ source constraints/dunnart_cre_clocks.sdc
 # CASE ANALYSIS
 # Functional mode ties test_mode low, so the controllers select the PLL clocks.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en low makes every scan flop load D and opens the unit gates only by their enables.
+# scan_en is held low in functional mode, so every scan flop loads D and the unit gates open
+# only by their enables. Its changes are timed in the shift and capture modes.
 set_case_analysis 0 [get_ports scan_en]
 # The scan inputs are held low outside test, because every SI pin keeps a timing check while
 # scan_en is low and scan_in is timed on scan_clk.

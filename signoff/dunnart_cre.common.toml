@@ -36,6 +36,14 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# The tester changes scan_en around a capture as it does in shift, and the scan outputs
+# follow it through their gates, so capture keeps the scan pins' 4.0 ns on scan_clk for them.
+[[timing.port]]
+name = ["scan_en", "scan_out*"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
