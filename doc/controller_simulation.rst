@@ -205,14 +205,21 @@ field.
 
 The pulses' timing therefore rests on the simulation only for the delays along the clock
 paths. The following rests on static timing in the capture mode
-(``constraints/dunnart_cre_capture.sdc``, signed off at SS and FF):
+(``constraints/dunnart_cre_capture.sdc``, judged by sign-off at SS and FF):
 
 - setup and hold of the controller's own registers (capture synchronizer, pulse shift
   register) and of the ICG enables against the PLL clock, which decide that the gate opens
   for exactly the two pulses
 - setup and hold of every register captured by the two pulses
-- the mux select changing only while both of its clocks are low, which the simulation checks
-  only at the pin delays above
+- ``scan_en`` from its pin to the mode flip-flops, and to the SE pins and test enables of
+  each domain ahead of its first pulse, which the shift mode also times against the last
+  and first shift edges
+
+The mux select does not rest on static timing. Every mode sets the mux pins by case
+analysis, so no timer follows the select from the mode flip-flops to the mux. That it
+changes only while both of its clocks are low rests on the order of edges, since the mode
+flip-flops change on the falling ``scan_clk`` edge while the PLL gates are closed, and on
+this simulation, which checks it only at the pin delays above.
 
 The crossing of the retimed ``scan_en`` into the PLL domain goes through ``cre_sync``, whose
 metastability is not modelled.

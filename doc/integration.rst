@@ -327,17 +327,18 @@ The open misses stand in ``signoff/pending``, each with its cause and best figur
 integrator should read there. They are listed here by their keys, with what each means at
 integration:
 
-- ``eco-routing`` and ``eco-shift-gated``: the release's last hold misses are mended by
-  threshold-voltage swaps only. The functional ECO's route session routes new cells, but
-  the swap stage does not use it.
+- ``eco-routing``: the release's last hold misses are mended by threshold-voltage swaps
+  only. The functional ECO's route session routes new cells, but the swap stage does not
+  use it.
 - ``review-drain-snoop``: two outcomes of the drain and snoop review stay as limits. One
   concerns integration: in release 1.2 a drain request whose PCrdGrant is lost to a full
   pool still leaves the drain waiting until a mesh reset, which is allowed only together
   with the mesh stop and home nodes. In release 1.1 any lost PCrdGrant does so.
 - ``eco-release-1-2`` and ``dunnart_cre_eco:mutants:all``: release 1.2 is not yet signed
   off, and its bench misses the mutant bar by one mutant that no port shows.
-- ``shift-hold-false-paths``: the timing of ``scan_en`` against the first and last shift
-  edges rests on its constraint.
+- ``shift-hold-false-paths``: the crossings' hold checks are cut in shift because
+  ``scan_en`` holds every SE pin high there. ``scan_en`` itself is timed against the first
+  and last shift edges, so far only on a placed database.
 - ``bench-identical-snoops``, ``bench-capacity-count``, ``bench-record-queue``,
   ``bench-open-limits``, ``bench-test-mode`` and ``bench-mutant-survivors`` are limits of the
   testbench and change nothing at the pins.

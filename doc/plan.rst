@@ -737,6 +737,35 @@ Not scanned:
 - the SRAM macros, which are black boxes to the patterns. Their inputs are observed and their
   outputs controlled through the scanned registers around them.
 
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+The shift and capture constraints leave ``scan_en`` free and time it from its pin, 4.0 ns
+after the mean ``scan_clk`` arrival, to the four mode flip-flops, every SE pin and every unit
+gate's test enable. Each change is checked against the first edge that follows it in the
+protocol. The func constraints hold it at 0.
+
+==========================  =======  ===================================  ==============
+Endpoints                   Mode     First edge after the change          Left after pin
+==========================  =======  ===================================  ==============
+``shift_q``, ``capture_q``  both     falling ``scan_clk``, 5 ns           1.0 ns
+SE and test enables         shift    next ``scan_clk`` rise, 10 ns        6.0 ns
+same, apb domain            capture  next ``scan_clk`` rise, 10 ns        6.0 ns
+same, mesh domain           capture  sixth ``mesh_clk`` edge, 7.50 ns     3.50 ns
+same, trace domain          capture  sixth ``trace_clk`` edge, 8.57 ns    4.57 ns
+==========================  =======  ===================================  ==============
+
+Times count from the ``scan_clk`` rise before the change. The shift mode also holds the fall
+against the last shift edge. In capture the first edge that a PLL domain sees is its first
+pulse. ``capture_q`` rises on the falling ``scan_clk`` edge, and the pulse comes on the third
+PLL edge after the one at which the synchronizer's first stage takes it, so at least 5 ns and
+three PLL periods after the rise (8.75 ns for ``mesh_clk``, 9.29 ns for ``trace_clk``). The
+sixth PLL edge leaves 1.25 ns and 0.71 ns of that for the PLL insertion at the synchronizer.
+``make coverage_shift_hold`` checks at the RTL that no first pulse comes earlier. The PLL
+domains' hold checks stay on the launching edge, although the last pulse comes more than
+17 ns before ``scan_en`` rises. The flow constraints give these paths the same budgets, from
+the flow's estimate of the shift mean after the tree.
+
 Gate-level simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -776,9 +805,12 @@ functional again, in reset     held low      every PLL rise on every root
 There are 12 captures: each domain with ``scan_en`` falling 0.5, 2.1 and 4.0 ns after the
 ``scan_clk`` rise, with ``scan_clk`` running and held. ``make occ-netlist-broken`` ties high the
 test enable of the mesh gated root's gate in a copy, and the check must fail. The simulation
-has no delays, so it checks the order of edges and the controllers' logic, and static timing
-covers the mux select and the gate enables. Test-mode entry is not checked, because
-``test_mode`` changes only while the resets are asserted.
+has no delays, so it checks the order of edges and the controllers' logic. Static timing
+covers the root gates' enables in capture and ``scan_en`` into the mode flip-flops, the SE
+pins and the unit gates' test enables (see Scan enable timing). The mux select itself
+is set by case analysis in every mode, so that it settles while both of its clocks are low is
+checked only by the delayed simulation (*Dunnart-CRE controller simulation*). Test-mode
+entry is not checked, because ``test_mode`` changes only while the resets are asserted.
 
 Signal slew
 -----------
