@@ -218,7 +218,8 @@ The capture tool must follow three placement rules, and the decoder checks the f
 
 - A data record stands directly before the request that uses it, which has ``has_data`` set
   and the same slot. A request with ``has_data`` and no data record before it, or a data
-  record followed by anything but its request, is a sequence error.
+  record followed by anything but its request, is a sequence error. That includes a control
+  word of any code, so an END directly after a data record is not counted as read.
 - A snoop-response record stands directly after the request record whose execution provokes
   the snoop, after any earlier snoop-response records for that request.
 - The first use of a line is a request whose pre-state is I.
@@ -638,6 +639,14 @@ Error (STATUS bit)     Cause                                                 Sto
 the failing record for ``seq_error``, the read for ``crc_error`` and ``capacity_error`` (0
 when the PCrdGrant pool overflowed), and the record at the head of the snoop queue for
 ``divergence`` (0 if the queue is empty, and 0 for a drain's dirty line without data).
+
+A data record out of place is reported at the word that follows it, and nothing from that
+word on is replayed. ``ERR_SEQ`` then takes:
+
+- the number carried by that word when it is a request other than the data record's own, a
+  snoop-response record or another data record
+- the data record's number plus one when it is a control word, which carries no number. That
+  is the number that the missing request should have carried.
 
 A stop ends grants and decoding. Granted requests complete, held snoops are still
 answered, and the links stay up. The engine stays armed until software clears ``CTRL.ARM``,

@@ -308,7 +308,7 @@ class Capture:
     def request(self, requester, line, opcode, latency=40, mode=0, gap=0, pass_dirty=False,
                 retry=False, grant_first=False, pcrd_type=0, corrupt=False, snoop_delay=0,
                 mpam=None, likely_shared=0, data=None, late_retry=False, clean_data=False,
-                keep_dirty=False):
+                keep_dirty=False, between=()):
         slot = self.slot_of(line)
         holders = self.holders.setdefault(line, {})
         pre = aggregate(holders)
@@ -406,6 +406,10 @@ class Capture:
             self.words.append(low)
             self.words.append(high)
             self.mem[line] = data
+
+        # Control words out of place, between the data record and its request
+        for code in between:
+            self.words.append(pack(CTRL_RECORD, kind=REC_CTRL, code=code))
 
         if own == I:
             holders.pop(requester, None)
@@ -518,6 +522,14 @@ def replay(capture):
             word = capture.words[index]
             kind = word >> 254
             if kind == REC_CTRL:
+                # A control word after a data record has no sequence number of its own, so the
+                # error takes the number that the data record's request should carry
+                if previous_data is not None:
+                    status |= ST_SEQ_ERROR
+                    if err_seq is None:
+                        err_seq = expected_seq
+                    stopped = True
+                    break
                 fields = unpack(CTRL_RECORD, word)
                 if fields["code"] == CTRL_END:
                     done = True
@@ -531,6 +543,20 @@ def replay(capture):
                 stopped = True
                 break
             expected_seq = seq + 1
+
+            # A data record stands directly before its own request, which has has_data set and
+            # the same slot, and nothing else may follow it
+            has_data = kind == REC_REQ and unpack(REQ_RECORD, word)["has_data"] == 1
+            if previous_data is None:
+                in_place = not has_data
+            else:
+                in_place = has_data and unpack(REQ_RECORD, word)["slot"] == previous_data[0]["slot"]
+            if not in_place:
+                status |= ST_SEQ_ERROR
+                if err_seq is None:
+                    err_seq = seq
+                stopped = True
+                break
             if kind == REC_DATA:
                 previous_data = (unpack(DATA_RECORD, word), index + 1)
                 index += 3
@@ -549,8 +575,8 @@ def replay(capture):
                 flags = 0
                 data_word = NONE
                 if record["has_data"]:
-                    header, data_word = previous_data
-                    assert header["slot"] == record["slot"] and header["seq"] == seq - 1
+                    data_word = previous_data[1]
+                    previous_data = None
                     flags |= F_HAS_DATA | F_WRITE
                 if opcode in COPYBACKS:
                     flags |= F_COPYBACK | F_HOLD
@@ -1033,6 +1059,19 @@ def errors():
     capture.request(6, clean_line, READSHARED, latency=20, clean_data=True)
     capture.end()
     capture.close_segment(check_err_seq=True, status_mask=ST_ARMED | ERROR_BITS)
+
+    # A data record followed by a NOP, by a skipped code or by END, and then by its own
+    # WriteNoSnpFull. The replay stops at the control word, so neither the write nor anything
+    # after it is sent, and END does not count.
+    for code in (CTRL_NOP, 0x9, CTRL_END):
+        for number, line in enumerate(fresh_lines(rng, 4, used)):
+            capture.request(number, line, READCLEAN, latency=20)
+        capture.request(5, fresh_lines(rng, 1, used)[0], WRITENOSNPFULL, latency=20,
+                        between=(code,))
+        for number, line in enumerate(fresh_lines(rng, 4, used)):
+            capture.request(number + 2, line, READSHARED, latency=20)
+        capture.end()
+        capture.close_segment(check_err_seq=True)
     return capture
 
 

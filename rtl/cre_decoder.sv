@@ -180,18 +180,19 @@ module cre_decoder
   // The first record after arming sets the sequence base.
   assign seq_ok = !started_q || (word_seq == expected_q);
 
-  // A data record must stand directly before a request with has_data on the same slot.
+  // A data record must stand directly before a request with has_data on the same slot. A
+  // control word carries no sequence number, so it fails only on the order.
   always_comb begin
     order_bad = 1'b0;
     if (is_req) begin
       order_bad = (word_req.has_data != data_pending_q) || (word_req.has_data && (word_req.slot != data_slot_q));
     end
-    if (is_snp || is_data) begin
+    if (is_snp || is_data || is_ctrl) begin
       order_bad = data_pending_q;
     end
   end
 
-  assign record_error = (is_req || is_snp || is_data) && (!seq_ok || order_bad);
+  assign record_error = ((is_req || is_snp || is_data) && (!seq_ok || order_bad)) || (is_ctrl && order_bad);
   assign alloc_free = !alloc_valid_q || alloc_ready;
 
   // Consumption ignores the sequence check to keep fifo_ready shallow. A word that fails the
@@ -279,10 +280,11 @@ module cre_decoder
         end else if (take_word_request) begin
           data_pending_q <= 1'b0;
         end
+        // A control word out of place reports the number that the missing request should carry
         if (record_error) begin
           error_q <= 1'b1;
           ev_seq_error_q <= 1'b1;
-          ev_seq_q <= word_seq;
+          ev_seq_q <= is_ctrl ? expected_q : word_seq;
         end
       end
 
@@ -296,7 +298,7 @@ module cre_decoder
         end_seen_q <= 1'b0;
         done_q <= 1'b0;
       end else begin
-        if (is_end) begin
+        if (is_end && !order_bad) begin
           end_seen_q <= 1'b1;
         end
         if (end_seen_q && run_enable && !alloc_valid_q && sb_empty) begin
