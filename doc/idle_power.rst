@@ -11,7 +11,9 @@ Two kinds of gate keep the disarmed engine quiet:
 - The gated root of each PLL domain passes through the ICG of its clock controller. In the
   mesh domain its enable is the arm bit, the engine busy, or a FIFO reset stretched for 16
   cycles after release. In the trace domain it is the arm bit seen there, a write in
-  progress, or the same stretched reset. Disarmed and idle, both gated roots are stopped.
+  progress, or the same stretched reset. Disarmed and idle, both gated roots are stopped. A
+  snoop to the idle engine is answered by the idle responder on the free root and leaves the
+  engine idle, so it does not open the mesh gated root.
 - Synthesis inserts a unit-level gate for every group of at least four registers that share
   an enable, so most registers on the free roots are stopped as well.
 

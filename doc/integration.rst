@@ -134,8 +134,9 @@ The engine replays eight requesters, each a CHI RN-F with a node ID of its own. 
   snoops (direct cache transfer) nor stash snoops. Direct memory transfer is allowed.
 - Software may change ``NODE_BASE`` only while ``STATUS.busy`` is low, and the system's node
   ID map must then route the new range. ``NODE_BASE`` + 7 must not exceed 0x7F.
-- Snoops to lines that the engine does not hold are expected. While the engine is idle it
-  answers each snoop with SnpResp I from ``NODE_BASE``.
+- Snoops to lines that the engine does not hold are expected. While the engine is disarmed
+  and idle (``CTRL.ARM`` and ``STATUS.busy`` low) it answers each snoop with SnpResp I from
+  ``NODE_BASE``, without a shadow search and without starting its main clock.
 
 Link rules
 ----------

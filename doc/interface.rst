@@ -469,9 +469,13 @@ one from each holder. When a buffer line holds the line's dirty data, the first 
 from the owner recorded with it (SnpMakeInvalid excepted), and otherwise from the
 lowest-numbered holder. The next answer comes from the lowest-numbered holder left.
 
-While the engine is disarmed and idle, the shadow is not searched. The idle responder answers
-each snoop with SnpResp I, SrcID ``NODE_BASE``, TgtID the snoop's SrcID, TxnID the snoop's
-TxnID and the snoop's QoS.
+While the engine is disarmed and idle (see Disarm and idle), the shadow is not searched. The
+idle responder answers each snoop with SnpResp I, SrcID ``NODE_BASE``, TgtID the snoop's
+SrcID, TxnID the snoop's TxnID and the snoop's QoS. The answer leaves at most two mesh cycles
+after the last of these: the snoop, the rise of ``chi_txlinkactiveack`` that brings the
+transmit link to RUN, and the TXRSP credit that the answer uses. This holds for the first
+snoop after a mesh reset too. A snoop that still waits for its answer when ``CTRL.ARM`` is set
+may be answered by the idle responder or handled as a snoop to the armed engine.
 
 The engine answers SnpShared, SnpClean, SnpOnce, SnpNotSharedDirty, SnpUnique,
 SnpCleanShared, SnpCleanInvalid and SnpMakeInvalid. Forwarding snoops (SnpSharedFwd and the
@@ -587,8 +591,9 @@ Clearing ``CTRL.ARM`` starts the drain:
    the meantime sends nothing. Drain requests have Size 64 bytes, SnpAttr 1, MemAttr 0b1101
    (WriteBackFull) or 0b0101 (Evict), and NS and TgtID from the shadow word.
 4. When all drain requests have retired, all write-data buffer lines are freed and
-   ``STATUS.draining`` falls. The transmit link then goes to STOP with its credits returned,
-   ``STATUS.busy`` falls, and the mesh clock's main gate closes.
+   ``STATUS.draining`` falls. Once the snoops taken during the drain have been answered,
+   ``STATUS.busy`` falls and the mesh clock's main gate closes. The transmit link goes to
+   STOP with its credits returned.
 
 Snoops during the drain are answered from the shadow and do not set ``divergence``. Software
 must set ``CTRL.ARM`` again only after ``STATUS.busy`` has fallen. The decoder holds an
@@ -613,9 +618,12 @@ The data of a drain write-back depends on whether a buffer line holds the line:
 As for any CopyBack, a snoop that has taken the line from the sender since the request was
 sent turns the data into Resp I with every BE bit low.
 
-When the engine is disarmed and idle, the link layer, the credit counters and the idle
-responder stay clocked. The receive link follows the mesh, and a snoop brings the transmit
-link back to RUN so that the answer can be sent.
+The engine is disarmed and idle while ``CTRL.ARM`` and ``STATUS.busy`` are both low. The
+mesh clock's main gate is then closed, except for 16 cycles after a mesh or trace reset, and
+only the link layer, the credit counters and the idle responder stay clocked. The receive
+link follows the mesh. A snoop brings the transmit link back to RUN so that the idle
+responder can send the answer, and neither the snoop nor the link makes the engine busy or
+opens the gate.
 
 Errors
 ------
@@ -803,15 +811,18 @@ states.
      - engine identifier
 
 - STATUS.armed reads back CTRL.ARM. STATUS.busy is high while the scoreboard holds an entry,
-  the drain runs, the FIFO holds words, a snoop is held or the transmit link is out of STOP.
+  the drain runs, the FIFO holds words, write data waits to be sent, or a snoop taken while
+  the engine was armed or busy is not yet answered. A snoop for the idle responder and the
+  state of the transmit link leave it low.
 - STATUS.draining is set one mesh cycle after CTRL.ARM is cleared from 1, and falls when the
   last drain request has retired and the buffer lines are freed. STATUS.busy can stay high
-  after it, while the transmit link goes to STOP and held snoops are answered.
+  after it while snoops taken during the drain are answered.
 - STATUS.done is set when END has been read and all entries have retired. It stays set until
   the engine is armed again after a drain.
 - REQ_COUNT and RETIRE_COUNT clear when ARM is written from 0 to 1. They wrap at 2^32.
 - NODE_BASE must be written only while STATUS.busy is low, and NODE_BASE + 7 must not exceed
-  0x7F. The engine does not check either rule.
+  0x7F. The engine does not check either rule. An answer of the idle responder sent while
+  NODE_BASE changes carries the old or the new value.
 - CONFIG reads 0x0E00_401E at the default ``SB_ENTRIES`` of 30.
 
 An access ends with ``apb_pslverr`` high and has no effect when:

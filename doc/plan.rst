@@ -170,9 +170,10 @@ selects ``scan_clk`` in shift, so the path from the clock pin to a root is two c
 
 - The gated root's ICG is both the capture pulse gate and the domain's idle gate. Its
   functional enable is registered on the free root. In the mesh domain it is the arm bit, or
-  the engine busy, or a reset of either FIFO domain stretched for 16 cycles after release. In
-  the trace domain it is the arm bit seen there, or a write in progress, or the same stretched
-  reset.
+  the engine busy as ``STATUS.busy`` shows it, or a reset of either FIFO domain stretched for
+  16 cycles after release. A snoop while the engine is disarmed and idle does not make it busy,
+  because the idle snoop responder answers it from the free root. In the trace domain the
+  enable is the arm bit seen there, or a write in progress, or the same stretched reset.
 - The free root's ICG only passes capture pulses and is open in functional mode.
 - ``test_mode`` and ``scan_en`` are retimed on the falling edge of ``scan_clk``. The mux select
   and the capture start are the retimed value ANDed with the raw ``test_mode`` pin. In

@@ -806,8 +806,25 @@ def workload():
 
 def idle():
     capture = Capture("idle")
+    rng = random.Random(19)
+    used = set()
+    quiet = ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS
+
+    # Never armed, the first snoop as soon as the receive link is up after reset
     capture.triggered_snoop(0x2A5A5A5A5, SNPSHARED, idle=True)
-    capture.close_segment(armed=False, check_counts=True)
+    capture.triggered_snoop(0x2A5A5A5A5, SNPUNIQUE, idle=True)
+    capture.close_segment(armed=False, status_mask=quiet)
+
+    # A short replay and its drain, then snoops to its lines while disarmed and idle
+    lines = fresh_lines(rng, 8, used)
+    for number, line in enumerate(lines):
+        capture.request(number, line, READUNIQUE if number % 2 else READSHARED, latency=20,
+                        pass_dirty=number % 4 == 1)
+    capture.end()
+    capture.close_segment()
+    for line, opcode in zip(lines[:3], (SNPSHARED, SNPUNIQUE, SNPMAKEINVALID)):
+        capture.triggered_snoop(line, opcode, idle=True)
+    capture.close_segment(armed=False, check_counts=False, status_mask=quiet)
     return capture
 
 

@@ -13,11 +13,12 @@ module cre_chi_port
   input  logic [NODE_W-1:0]           node_base,
   input  logic                        idle_mode,
   input  logic                        idle_mode_next,       // idle_mode one cycle ahead
+  input  logic                        engine_idle,          // disarmed and idle
   input  logic                        link_run,
   input  logic                        snoop_busy,
   output logic                        tx_link_up,
   output logic                        rx_link_up,
-  output logic                        link_busy,
+  output logic                        port_busy,
 
   // CHI TRANSMIT PINS
   output logic                        chi_txreq_flitpend,
@@ -134,6 +135,19 @@ module cre_chi_port
     end
   end
 
+  // Snoops follow the engine's idle state, not the gate, so one that comes during a reset
+  // stretch goes to the idle responder and never waits for the shadow clear. A snoop that the
+  // reconstructor takes in the cycle that the engine goes idle makes it busy again.
+  logic idle_q;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      idle_q <= 1'b1;
+    end else begin
+      idle_q <= engine_idle;
+    end
+  end
+
   // RECEIVE PORT REGISTERS
   logic rxrsp_flitv_q;
   logic rxdat_flitv_q;
@@ -191,7 +205,7 @@ module cre_chi_port
   assign snp_push = rxsnp_flitv_q && (rxsnp_flit_q.opcode != SNP_LCRDRETURN);
   assign snp_pending = snp_count_q != 2'd0;
   assign snp_flit = snp_entry_q[snp_head_q];
-  assign snp_valid = snp_pending && engine_on;
+  assign snp_valid = snp_pending && engine_on && !idle_q;
   assign snp_pop = (snp_valid && snp_ready) || idle_answer;
   assign snp_write_index = (snp_count_q == 2'd1) ? !snp_head_q : snp_head_q;
 
@@ -254,7 +268,7 @@ module cre_chi_port
 
   assign tx_link_up = tx_run;
   assign rx_link_up = rx_run;
-  assign link_busy = tx_active || snp_pending;
+  assign port_busy = wdb_busy;
 
   // RECEIVE CREDITS
   // Responses and data are consumed in the cycle after they arrive, so those channels run
@@ -379,7 +393,7 @@ module cre_chi_port
   assign sb_rsp_ready = rsp_can && engine_on && !rc_rsp_valid;
   assign rc_rsp_load = rc_rsp_valid && rc_rsp_ready;
   assign sb_rsp_load = sb_rsp_valid && sb_rsp_ready;
-  assign idle_answer = rsp_can && !engine_on && snp_pending;
+  assign idle_answer = rsp_can && idle_q && snp_pending;
   assign rsp_return = tx_deactivate && rsp_credit;
   assign rsp_take = rc_rsp_load || sb_rsp_load || idle_answer || rsp_return;
 

@@ -441,7 +441,8 @@ module cre_wdb
     beat_flit.qos = stage_qos_q;
   end
 
-  assign busy = inflight_q || beat_valid || head_valid;
+  // A flush still to come keeps the engine busy, so the main gate stays open until it is done.
+  assign busy = inflight_q || beat_valid || head_valid || wdb_flush || flush_pending_q;
 
   // FLUSH
   // The flush waits until no line read is in flight, so no snoop data is cut off.

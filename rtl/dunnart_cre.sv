@@ -189,6 +189,7 @@ module dunnart_cre
   // so the synchronous resets behind the gate take effect even while the engine is disarmed.
   logic       arm;
   logic       busy;
+  logic       engine_idle;                      // disarmed and idle
   logic       write_busy;
   logic       mesh_in_reset;
   logic       trace_in_reset;
@@ -197,7 +198,7 @@ module dunnart_cre
   logic [3:0] trace_stretch_q;
 
   assign mesh_in_reset = ~(mesh_rst_n_sync & mesh_trace_rst_n);
-  assign mesh_enable_d = arm | busy | mesh_in_reset | (mesh_stretch_q != 4'd0);
+  assign mesh_enable_d = ~engine_idle | mesh_in_reset | (mesh_stretch_q != 4'd0);
   assign trace_in_reset = ~(trace_rst_n_sync & trace_mesh_rst_n);
 
   always_ff @(posedge mesh_clk_free) begin
@@ -225,7 +226,7 @@ module dunnart_cre
   logic                  done;
   logic                  sb_empty;
   logic                  read_busy;
-  logic                  link_busy;
+  logic                  port_busy;
   logic                  snoop_busy;
   logic                  tx_link_up;
   logic                  rx_link_up;
@@ -532,11 +533,12 @@ module dunnart_cre
     .node_base           (node_base),
     .idle_mode           (~mesh_enable_q),
     .idle_mode_next      (~mesh_enable_d),
+    .engine_idle         (engine_idle),
     .link_run            (arm | ~drain_done),
     .snoop_busy          (snoop_busy),
     .tx_link_up          (tx_link_up),
     .rx_link_up          (rx_link_up),
-    .link_busy           (link_busy),
+    .port_busy           (port_busy),
     .chi_txreq_flitpend  (chi_txreq_flitpend),
     .chi_txreq_flitv     (chi_txreq_flitv),
     .chi_txreq_flit      (chi_txreq_flit),
@@ -617,7 +619,10 @@ module dunnart_cre
   );
 
   // ENGINE STATE
-  assign busy = ~sb_empty | draining | read_busy | link_busy | snoop_busy;
+  // STATUS.busy and the main gate share this idle state. A snoop held by the port and the
+  // transmit link are left out, because the idle responder handles both on the free root.
+  assign busy = ~sb_empty | draining | read_busy | port_busy | snoop_busy;
+  assign engine_idle = ~arm & ~busy;
 
   // Events of one cycle share a sequence number, taken in decoder, reconstructor, scoreboard order.
   always_comb begin

@@ -658,13 +658,61 @@ module dunnart_cre_tb;
     end
   endtask
 
+  // Snoops while disarmed and idle, each after a quiet gap. The idle responder must answer each
+  // within its bound, counted from the snoop or from the release of withheld TXRSP credits.
+  localparam int IDLE_ANSWER_CYCLES = 16;
+
+  task automatic answer_idle(input int number, input int gap, input logic hold_credits);
+    int first;
+    logic [31:0] data;
+    first = int'(u_mesh.segments[number].first_snp);
+    for (int j = first; j < first + int'(u_mesh.segments[number].snp_total); j++) begin
+      int waited;
+      if (!u_mesh.snp[j].flags[S_IDLE]) continue;
+      if (j != first) mesh_cycles(gap);
+
+      // Held for want of a credit, the snoop must leave STATUS.busy low
+      if (hold_credits && j == first) begin
+        u_mesh.withhold[1] = 1'b1;
+        u_mesh.trigger_snoop(j);
+        mesh_cycles(100);
+        reg_read(REG_STATUS, data);
+        if (data[STATUS_BUSY]) fail("STATUS.busy high while the idle responder holds a snoop");
+        u_mesh.withhold[1] = 1'b0;
+      end else begin
+        u_mesh.trigger_snoop(j);
+      end
+
+      waited = 0;
+      while (!u_mesh.snp_answered[j] && waited <= 2000) begin
+        mesh_cycles(1);
+        waited++;
+      end
+      if (!u_mesh.snp_answered[j]) begin
+        fail($sformatf("idle snoop on line %h never answered", u_mesh.snp[j].line[41:0]));
+      end else if (waited > IDLE_ANSWER_CYCLES) begin
+        fail($sformatf("idle snoop on line %h answered after %0d mesh cycles, more than %0d",
+                       u_mesh.snp[j].line[41:0], waited, IDLE_ANSWER_CYCLES));
+      end
+    end
+  endtask
+
   task automatic test_idle();
     power_up();
+
+    // Never armed, the first snoop as soon as the receive link is up
     u_mesh.start_segment(0);
-    mesh_cycles(1200);
-    answer_triggered(0, 2000);
+    answer_idle(0, 1200, 1'b0);
     mesh_cycles(1200);
     check_registers(0);
+
+    // After a replay whose drain has ended
+    replay(1, 10000);
+    disarm_and_drain(1);
+    u_mesh.check_drained();
+    u_mesh.start_segment(2);
+    answer_idle(2, 300, 1'b1);
+    check_registers(2);
   endtask
 
   task automatic test_plain(input int limit);
