@@ -469,7 +469,7 @@ one from each holder. When a buffer line holds the line's dirty data, the first 
 from the owner recorded with it (SnpMakeInvalid excepted), and otherwise from the
 lowest-numbered holder. The next answer comes from the lowest-numbered holder left.
 
-While the engine is disarmed and idle (see Disarm and idle), the shadow is not searched. The
+While the engine is disarmed and idle (Disarm and idle), the shadow is not searched. The
 idle responder answers each snoop with SnpResp I, SrcID ``NODE_BASE``, TgtID the snoop's
 SrcID, TxnID the snoop's TxnID and the snoop's QoS. The answer leaves at most two mesh cycles
 after the last of these: the snoop, the rise of ``chi_txlinkactiveack`` that brings the

@@ -825,6 +825,12 @@ def idle():
     for line, opcode in zip(lines[:3], (SNPSHARED, SNPUNIQUE, SNPMAKEINVALID)):
         capture.triggered_snoop(line, opcode, idle=True)
     capture.close_segment(armed=False, check_counts=False, status_mask=quiet)
+
+    # A snoop that waits for a TXRSP credit when the engine is armed goes to the armed engine,
+    # which has no record for it
+    capture.triggered_snoop(lines[3], SNPSHARED)
+    capture.end()
+    capture.close_segment(snp_wait=100, status_mask=ST_ARMED | ERROR_BITS)
     return capture
 
 

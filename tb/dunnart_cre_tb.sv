@@ -698,6 +698,8 @@ module dunnart_cre_tb;
   endtask
 
   task automatic test_idle();
+    int first;
+    int waited;
     power_up();
 
     // Never armed, the first snoop as soon as the receive link is up
@@ -713,6 +715,25 @@ module dunnart_cre_tb;
     u_mesh.start_segment(2);
     answer_idle(2, 300, 1'b1);
     check_registers(2);
+
+    // A snoop still waiting for a TXRSP credit when the engine is armed
+    u_mesh.start_segment(3);
+    first = int'(u_mesh.segments[3].first_snp);
+    u_mesh.withhold[1] = 1'b1;
+    u_mesh.trigger_snoop(first);
+    mesh_cycles(50);
+    configure(3);
+    start_stream(3);
+    mesh_cycles(100);
+    u_mesh.withhold[1] = 1'b0;
+    waited = 0;
+    while (!u_mesh.snp_answered[first] && waited <= 3000) begin
+      mesh_cycles(1);
+      waited++;
+    end
+    if (!u_mesh.snp_answered[first]) fail("snoop held at arming never answered");
+    check_registers(3);
+    stop_stream();
   endtask
 
   task automatic test_plain(input int limit);
