@@ -811,9 +811,9 @@ states.
      - engine identifier
 
 - STATUS.armed reads back CTRL.ARM. STATUS.busy is high while the scoreboard holds an entry,
-  the drain runs, the FIFO holds words, write data waits to be sent, or a snoop taken while
-  the engine was armed or busy is not yet answered. A snoop for the idle responder and the
-  state of the transmit link leave it low.
+  the drain runs, the FIFO holds words, the write-data buffer has data to send or a flush to
+  finish, or a snoop taken while the engine was armed or busy is not yet answered. A snoop for
+  the idle responder and the state of the transmit link leave it low.
 - STATUS.draining is set one mesh cycle after CTRL.ARM is cleared from 1, and falls when the
   last drain request has retired and the buffer lines are freed. STATUS.busy can stay high
   after it while snoops taken during the drain are answered.
