@@ -37,6 +37,7 @@ module cre_reconstructor
   output logic                   rc_dat_valid,
   input  logic                   rc_dat_ready,
   output logic [WDB_LINE_W-1:0]  rc_dat_line,
+  input  logic                   rc_dat_held,
   output logic                   rc_dat_free,
   output dat_flit_t              rc_dat_hdr,
 
@@ -52,6 +53,7 @@ module cre_reconstructor
   output logic [SLOT_W-1:0]      snp_upd_slot,
   output logic [STATE_W-1:0]     snp_upd_state,
   output logic [7:0]             snp_upd_sharers,
+  output logic                   snp_upd_release,
   output logic [SEQ_W-1:0]       snp_upd_seq,
   output logic                   find_valid,
   input  logic                   find_ready,
@@ -292,7 +294,9 @@ module cre_reconstructor
   logic shadow_dirty;
   logic make_invalid;
   logic [REQR_W-1:0] shadow_holder;
+  logic owner_found;
   logic missing_data;
+  logic line_lost;
 
   assign start_record = (state_q == IDLE) && arm && (match_q != '0);
   assign start_shadow = (state_q == IDLE) && !arm && (held_valid_q != '0);
@@ -300,11 +304,17 @@ module cre_reconstructor
 
   assign shadow_dirty = find_hit && ((find_word.state == ST_SD) || (find_word.state == ST_UD));
   assign make_invalid = held_opcode_q[sel_q] == SNP_MAKEINVALID;
-  assign missing_data = (state_q == LOOKUP) && (lookup_wait_q == 2'd0) && want_data_q && !lk_hit;
-
+  // A buffer line counts for a shadow answer only while its owner is a holder in the searched
+  // word. One left behind by an owner that has given the line up holds older data.
   logic [7:0] find_sharers;
 
   assign find_sharers = find_word.sharers;
+  assign owner_found = lk_hit && (record_answer_q || update_sharers_q[lk_owner]);
+  assign missing_data = (state_q == LOOKUP) && (lookup_wait_q == 2'd0) && want_data_q && !owner_found;
+
+  // A write-back of the slot that reads the buffer first takes the line, so the answer then
+  // goes without data.
+  assign line_lost = ((state_q == UPDATE) || (state_q == SEND)) && want_data_q && !rc_dat_held;
 
   always_comb begin
     shadow_holder = '0;
@@ -319,13 +329,10 @@ module cre_reconstructor
   // for another holder still finds it. The others keep the line clean, because dirty data
   // leaves with the first answer.
   logic [REQR_W-1:0] shadow_answerer;
-  logic [7:0] shadow_remaining;
 
-  assign shadow_answerer = (want_data_q && lk_hit) ? lk_owner : requester_q;
-  assign shadow_remaining = update_sharers_q & ~(8'b1 << shadow_answerer);
+  assign shadow_answerer = (want_data_q && owner_found) ? lk_owner : requester_q;
 
-  assign answer_done = ((state_q == SEND) && want_data_q && rc_dat_ready)
-                    || ((state_q == SEND) && !want_data_q && rc_rsp_ready);
+  assign answer_done = (rc_dat_valid && rc_dat_ready) || (rc_rsp_valid && rc_rsp_ready);
 
   // The snoop slot and the head record are released a cycle after the answer is taken, which
   // keeps the port's ready out of the queue pointers. SETTLE then lets the head compare see
@@ -423,7 +430,7 @@ module cre_reconstructor
     end
 
     // A dirty line missing from the buffer is answered I without data.
-    if (missing_data) begin
+    if (missing_data || line_lost) begin
       want_data_q <= 1'b0;
       resp_q <= RESP_I;
     end
@@ -432,11 +439,11 @@ module cre_reconstructor
       answer_line_q <= lk_line;
     end
 
-    // A dirty line found by search is given up by its owner, which only the buffer keeps.
+    // A dirty line found by search is given up by its owner, which only the buffer keeps. The
+    // shadow clears that holder's bit in the word as it stands at the write.
     if (state_q == LOOKUP && lookup_wait_q == 2'd0 && !record_answer_q) begin
       requester_q <= shadow_answerer;
-      update_state_q <= (shadow_remaining == 8'b0) ? ST_I : ST_SC;
-      update_sharers_q <= shadow_remaining;
+      update_sharers_q <= 8'b1 << shadow_answerer;
     end
   end
 
@@ -445,12 +452,12 @@ module cre_reconstructor
     if (!rst_n) begin
       divergence_q <= 1'b0;
     end else begin
-      divergence_q <= start_expired || (missing_data && arm);
+      divergence_q <= start_expired || ((missing_data || line_lost) && arm);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_expired || missing_data) begin
+    if (start_expired || missing_data || line_lost) begin
       divergence_seq_q <= head_valid_q ? head_q.seq : '0;
     end
   end
@@ -481,8 +488,10 @@ module cre_reconstructor
     rc_dat_hdr.qos = held_qos_q[sel_q];
   end
 
+  // Data leaves only after the answer's shadow write has reached the scoreboard's copies,
+  // which snp_upd_ready shows.
   assign rc_rsp_valid = (state_q == SEND) && !want_data_q;
-  assign rc_dat_valid = (state_q == SEND) && want_data_q;
+  assign rc_dat_valid = (state_q == SEND) && want_data_q && rc_dat_held && snp_upd_ready;
   assign rc_dat_line = answer_line_q;
 
   // The buffer line is kept only while the answer leaves the line dirty here.
@@ -493,6 +502,7 @@ module cre_reconstructor
   assign snp_upd_slot = update_slot_q;
   assign snp_upd_state = update_state_q;
   assign snp_upd_sharers = update_sharers_q;
+  assign snp_upd_release = !record_answer_q;
   assign snp_upd_seq = update_seq_q;
   assign find_valid = state_q == FIND;
   assign find_line = held_line_q[sel_q];

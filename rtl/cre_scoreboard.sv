@@ -42,6 +42,7 @@ module cre_scoreboard
   output logic                  sb_dat_valid,
   input  logic                  sb_dat_ready,
   output logic [WDB_LINE_W-1:0] sb_dat_line,
+  output logic [SLOT_W-1:0]     sb_dat_slot,
   output logic                  sb_dat_free,
   output dat_flit_t             sb_dat_hdr,
 
@@ -53,8 +54,6 @@ module cre_scoreboard
   input  logic                  rsv_ok,
   output logic                  rsv_done_valid,
   output logic [TXN_W-1:0]      rsv_done_txnid,
-  output logic                  dirty_release_valid,
-  output logic [SLOT_W-1:0]     dirty_release_slot,
 
   // RESPONSES
   input  logic                  rxrsp_valid,
@@ -78,6 +77,7 @@ module cre_scoreboard
   input  logic [SLOT_W-1:0]     snp_upd_slot,
   input  logic [STATE_W-1:0]    snp_upd_state,
   input  logic [7:0]            snp_upd_sharers,
+  input  logic                  snp_upd_release,
   input  logic [SEQ_W-1:0]      snp_upd_seq,
 
   // SHADOW LINE SEARCH
@@ -238,6 +238,7 @@ module cre_scoreboard
     .snp_upd_slot      (snp_upd_slot),
     .snp_upd_state     (snp_upd_state),
     .snp_upd_sharers   (snp_upd_sharers),
+    .snp_upd_release   (snp_upd_release),
     .snp_upd_seq       (snp_upd_seq),
     .find_valid        (find_valid),
     .find_ready        (find_ready),
@@ -809,11 +810,13 @@ module cre_scoreboard
   logic [N-1:0] d2_onehot_q;
   dat_flit_t d2_hdr_q;
   logic [WDB_LINE_W-1:0] d2_line_q;
+  logic [SLOT_W-1:0] d2_slot_q;
   logic d2_free_q;
   logic d1_move;
   logic [N-1:0] dat_pick;
   dat_flit_t d1_hdr;
   logic [WDB_LINE_W-1:0] d1_line;
+  logic [SLOT_W-1:0] d1_slot;
   logic d1_keep;
 
   for (genvar e = 0; e < N; e++) begin : g_dat_want
@@ -829,11 +832,13 @@ module cre_scoreboard
   // which gives the line up and leaves memory as it is.
   logic [N-1:0][3:0] data_opcode;
   logic [N-1:0][2:0] data_resp;
+  logic [N-1:0] data_given_up;
 
   for (genvar e = 0; e < N; e++) begin : g_data_resp
     logic [7:0] copy_sharers;
 
     assign copy_sharers = copy_q[e].sharers;
+    assign data_given_up[e] = !copy_sharers[requester_q[e]];
 
     always_comb begin
       data_resp[e] = RESP_I;
@@ -856,6 +861,7 @@ module cre_scoreboard
   always_comb begin
     d1_hdr = '0;
     d1_line = '0;
+    d1_slot = '0;
     d1_keep = 1'b0;
     for (int e = 0; e < N; e++) begin
       if (d1_onehot_q[e]) begin
@@ -865,6 +871,7 @@ module cre_scoreboard
         d1_hdr.opcode = d1_hdr.opcode | data_opcode[e];
         d1_hdr.resp = d1_hdr.resp | data_resp[e];
         d1_line = d1_line | wdb_line_q[e];
+        d1_slot = d1_slot | slot_q[e];
         d1_keep = d1_keep | keep_q[e];
       end
     end
@@ -899,13 +906,24 @@ module cre_scoreboard
     if (d1_move) begin
       d2_hdr_q <= d1_hdr;
       d2_line_q <= d1_line;
+      d2_slot_q <= d1_slot;
       d2_free_q <= !d1_keep;
     end
   end
 
+  // The Resp is settled at the buffer read, not at the pick. A snoop answer from the shadow
+  // writes the shadow before it reads the buffer, so whichever of the two reads the line first
+  // carries the data.
+  always_comb begin
+    sb_dat_hdr = d2_hdr_q;
+    if (|(d2_onehot_q & data_given_up)) begin
+      sb_dat_hdr.resp = RESP_I;
+    end
+  end
+
   assign sb_dat_valid = d2_valid_q;
-  assign sb_dat_hdr = d2_hdr_q;
   assign sb_dat_line = d2_line_q;
+  assign sb_dat_slot = d2_slot_q;
   assign sb_dat_free = d2_free_q;
 
   // RETIRE PICK AND MERGE
@@ -955,14 +973,10 @@ module cre_scoreboard
 
   // Retire side effects, from wr_q
   logic retire_reserved;
-  logic retire_copyback;
 
   assign retire_reserved = |(wr_onehot & reserved_q);
-  assign retire_copyback = |(wr_onehot & copyback_q);
   assign rsv_done_valid = retire_reserved;
   assign rsv_done_txnid = txn_of(wr_entry);
-  assign dirty_release_valid = retire_copyback;
-  assign dirty_release_slot = wr_slot;
 
   // ENTRY UPDATE
   logic [N-1:0] alloc_onehot;

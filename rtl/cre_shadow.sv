@@ -35,6 +35,7 @@ module cre_shadow
   input  logic [SLOT_W-1:0]     snp_upd_slot,
   input  logic [STATE_W-1:0]    snp_upd_state,
   input  logic [7:0]            snp_upd_sharers,
+  input  logic                  snp_upd_release,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SEQ_W-1:0]      snp_upd_seq,  // low bits kept
   /* verilator lint_on UNUSEDSIGNAL */
@@ -88,6 +89,7 @@ module cre_shadow
   logic [SLOT_W-1:0] su_slot_q;
   logic [STATE_W-1:0] su_state_q;
   logic [7:0] su_sharers_q;
+  logic su_release_q;
   logic [SHADOW_SEQ_W-1:0] su_seq_q;
 
   logic find_active_q;
@@ -217,6 +219,7 @@ module cre_shadow
       su_slot_q <= snp_upd_slot;
       su_state_q <= snp_upd_state;
       su_sharers_q <= snp_upd_sharers;
+      su_release_q <= snp_upd_release;
       su_seq_q <= snp_upd_seq[SHADOW_SEQ_W-1:0];
     end
     su2_bank_q <= su_slot_q[0];
@@ -225,17 +228,26 @@ module cre_shadow
   assign su_busy = su_valid_q || su2_valid_q;
 
   // WRITE REGISTER
-  // No retire is picked while a snoop update is in flight, so the two never meet here.
+  // No retire is picked while a snoop update is in flight, so the two never meet here. An
+  // update that releases one holder clears its bit in the word as read now, because a retire
+  // may have changed the word since the search that chose the holder.
   shadow_word_t su_base;
   shadow_word_t su_word;
+  logic [7:0] su_remaining;
 
   assign su_base = su2_bank_q ? bank_rdata[1] : bank_rdata[0];
+  assign su_remaining = su_base.sharers & ~su_sharers_q;
 
   always_comb begin
     su_word = su_base;
-    su_word.state = su_state_q;
-    su_word.sharers = su_sharers_q;
     su_word.seq = su_seq_q;
+    if (su_release_q) begin
+      su_word.state = (su_remaining != 8'b0) ? ST_SC : ST_I;
+      su_word.sharers = su_remaining;
+    end else begin
+      su_word.state = su_state_q;
+      su_word.sharers = su_sharers_q;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -32,8 +32,6 @@ module cre_wdb
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TXN_W-1:0]                rsv_done_txnid,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                            dirty_release_valid,
-  input  logic [SLOT_W-1:0]               dirty_release_slot,
 
   // DIRTY LINE LOOKUP
   input  logic [1:0][SLOT_W-1:0]          lk_slot,
@@ -45,6 +43,7 @@ module cre_wdb
   input  logic                            sb_dat_valid,
   output logic                            sb_dat_ready,
   input  logic [WDB_LINE_W-1:0]           sb_dat_line,
+  input  logic [SLOT_W-1:0]               sb_dat_slot,
   input  logic                            sb_dat_free,
   /* verilator lint_off UNUSEDSIGNAL */
   input  dat_flit_t                       sb_dat_hdr,   // data, BE and DataID are filled here
@@ -52,6 +51,7 @@ module cre_wdb
   input  logic                            rc_dat_valid,
   output logic                            rc_dat_ready,
   input  logic [WDB_LINE_W-1:0]           rc_dat_line,
+  output logic                            rc_dat_held,
   input  logic                            rc_dat_free,
   /* verilator lint_off UNUSEDSIGNAL */
   input  dat_flit_t                       rc_dat_hdr,
@@ -294,6 +294,7 @@ module cre_wdb
   logic inflight_q;
   logic [1:0] beats_q;
   logic flush_pending_q;
+  logic release_busy;
   logic stage_room;
   logic read_base_ok;
   logic rc_conflict;
@@ -318,7 +319,9 @@ module cre_wdb
   assign sb_conflict = (head_valid && (head_line == sb_dat_line))
                     || ((queue_count_q == 2'd2) && (queue_line_q[!queue_head_q] == sb_dat_line));
 
-  assign rc_dat_ready = read_base_ok && !rc_conflict;
+  // A snoop read waits while a release by slot is on its way, so it sees whether a
+  // write-back has already taken its line.
+  assign rc_dat_ready = read_base_ok && !rc_conflict && !release_busy;
   assign sb_dat_ready = read_base_ok && !sb_conflict && !rc_dat_valid;
   assign read_rc = rc_dat_valid && rc_dat_ready;
   assign read_go = read_rc || (sb_dat_valid && sb_dat_ready);
@@ -488,9 +491,12 @@ module cre_wdb
   end
 
   // RELEASE BY SLOT
-  // Retire of a reservation and release of a slot's dirty line both free every other DIRTY
-  // line of the slot two cycles later. A release that meets a retire in one cycle waits in
-  // release_hold_q.
+  // Retire of a reservation and a CopyBackWrData read that carries the line both free every
+  // other DIRTY line of the slot two cycles later. A release that meets a retire in one cycle
+  // waits in release_hold_q.
+  logic dirty_release_valid;
+  logic [SLOT_W-1:0] dirty_release_slot;
+  logic release2_valid_q;
   logic release1_valid_q;
   logic release1_done_q;
   logic release1_dirty_q;
@@ -535,6 +541,11 @@ module cre_wdb
     end
   end
 
+  assign dirty_release_valid = sb_dat_valid && sb_dat_ready
+                            && (sb_dat_hdr.opcode == DAT_COPYBACKWRDATA) && (sb_dat_hdr.resp != RESP_I);
+  assign dirty_release_slot = sb_dat_slot;
+  assign release_busy = release1_valid_q || release_hold_q || release2_valid_q;
+
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
       release_match[i] = release1_valid_q
@@ -548,7 +559,9 @@ module cre_wdb
     if (!rst_n || flush_fire) begin
       release2_match_q <= '0;
       release2_done_q <= 1'b0;
+      release2_valid_q <= 1'b0;
     end else begin
+      release2_valid_q <= release1_valid_q;
       release2_match_q <= release_match;
       release2_done_q <= release1_valid_q && release1_done_q;
     end
@@ -644,6 +657,7 @@ module cre_wdb
     end
   end
 
+  assign rc_dat_held = dirty_vec[rc_dat_line];
   assign lk_hit = lookup_hit_q;
   assign lk_line = lookup_line_q;
   assign lk_owner = lookup_owner_q;

@@ -279,6 +279,7 @@ module dunnart_cre
   logic                  sb_dat_valid;
   logic                  sb_dat_ready;
   logic [WDB_LINE_W-1:0] sb_dat_line;
+  logic [SLOT_W-1:0]     sb_dat_slot;
   logic                  sb_dat_free;
   dat_flit_t             sb_dat_hdr;
   logic                  rsv_req;
@@ -288,8 +289,6 @@ module dunnart_cre
   logic                  rsv_ok;
   logic                  rsv_done_valid;
   logic [TXN_W-1:0]      rsv_done_txnid;
-  logic                  dirty_release_valid;
-  logic [SLOT_W-1:0]     dirty_release_slot;
   logic                  rxrsp_valid;
   rsp_flit_t             rxrsp_flit;
   logic                  rxdat_valid;
@@ -304,6 +303,7 @@ module dunnart_cre
   logic                  rc_dat_valid;
   logic                  rc_dat_ready;
   logic [WDB_LINE_W-1:0] rc_dat_line;
+  logic                  rc_dat_held;
   logic                  rc_dat_free;
   dat_flit_t             rc_dat_hdr;
 
@@ -317,6 +317,7 @@ module dunnart_cre
   logic [SLOT_W-1:0]     snp_upd_slot;
   logic [STATE_W-1:0]    snp_upd_state;
   logic [7:0]            snp_upd_sharers;
+  logic                  snp_upd_release;
   logic [SEQ_W-1:0]      snp_upd_seq;
   logic                  find_valid;
   logic                  find_ready;
@@ -434,6 +435,7 @@ module dunnart_cre
     .sb_dat_valid        (sb_dat_valid),
     .sb_dat_ready        (sb_dat_ready),
     .sb_dat_line         (sb_dat_line),
+    .sb_dat_slot         (sb_dat_slot),
     .sb_dat_free         (sb_dat_free),
     .sb_dat_hdr          (sb_dat_hdr),
     .rsv_req             (rsv_req),
@@ -443,8 +445,6 @@ module dunnart_cre
     .rsv_ok              (rsv_ok),
     .rsv_done_valid      (rsv_done_valid),
     .rsv_done_txnid      (rsv_done_txnid),
-    .dirty_release_valid (dirty_release_valid),
-    .dirty_release_slot  (dirty_release_slot),
     .rxrsp_valid         (rxrsp_valid),
     .rxrsp_flit          (rxrsp_flit),
     .rxdat_valid         (rxdat_valid),
@@ -458,6 +458,7 @@ module dunnart_cre
     .snp_upd_slot        (snp_upd_slot),
     .snp_upd_state       (snp_upd_state),
     .snp_upd_sharers     (snp_upd_sharers),
+    .snp_upd_release     (snp_upd_release),
     .snp_upd_seq         (snp_upd_seq),
     .find_valid          (find_valid),
     .find_ready          (find_ready),
@@ -496,6 +497,7 @@ module dunnart_cre
     .rc_dat_valid    (rc_dat_valid),
     .rc_dat_ready    (rc_dat_ready),
     .rc_dat_line     (rc_dat_line),
+    .rc_dat_held     (rc_dat_held),
     .rc_dat_free     (rc_dat_free),
     .rc_dat_hdr      (rc_dat_hdr),
     .lk_slot         (lk_slot[0]),
@@ -507,6 +509,7 @@ module dunnart_cre
     .snp_upd_slot    (snp_upd_slot),
     .snp_upd_state   (snp_upd_state),
     .snp_upd_sharers (snp_upd_sharers),
+    .snp_upd_release (snp_upd_release),
     .snp_upd_seq     (snp_upd_seq),
     .find_valid      (find_valid),
     .find_ready      (find_ready),
@@ -573,6 +576,7 @@ module dunnart_cre
     .sb_dat_valid        (sb_dat_valid),
     .sb_dat_ready        (sb_dat_ready),
     .sb_dat_line         (sb_dat_line),
+    .sb_dat_slot         (sb_dat_slot),
     .sb_dat_free         (sb_dat_free),
     .sb_dat_hdr          (sb_dat_hdr),
     .rsv_req             (rsv_req),
@@ -582,8 +586,6 @@ module dunnart_cre
     .rsv_ok              (rsv_ok),
     .rsv_done_valid      (rsv_done_valid),
     .rsv_done_txnid      (rsv_done_txnid),
-    .dirty_release_valid (dirty_release_valid),
-    .dirty_release_slot  (dirty_release_slot),
     .rxrsp_valid         (rxrsp_valid),
     .rxrsp_flit          (rxrsp_flit),
     .rxdat_valid         (rxdat_valid),
@@ -612,6 +614,7 @@ module dunnart_cre
     .rc_dat_valid        (rc_dat_valid),
     .rc_dat_ready        (rc_dat_ready),
     .rc_dat_line         (rc_dat_line),
+    .rc_dat_held         (rc_dat_held),
     .rc_dat_free         (rc_dat_free),
     .rc_dat_hdr          (rc_dat_hdr)
   );
