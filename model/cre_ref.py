@@ -86,6 +86,7 @@ S_TRIGGERED = 1 << 2
 S_DRAIN = 1 << 3
 S_MISSING = 1 << 4
 S_FILTERED = 1 << 5
+S_CROSSING = 1 << 6
 
 # Segment flags
 G_CHECK_COUNTS = 1 << 0
@@ -124,7 +125,7 @@ DIRTY_READS = (READSHARED, READUNIQUE, READNOTSHAREDDIRTY)
 COPYBACKS = (WRITEBACKFULL, WRITECLEANFULL, WRITEEVICTFULL)
 DATALESS = (CLEANUNIQUE, MAKEUNIQUE, EVICT)
 
-SNPSHARED, SNPNOTSHAREDDIRTY, SNPUNIQUE = 0x01, 0x04, 0x07
+SNPSHARED, SNPONCE, SNPNOTSHAREDDIRTY, SNPUNIQUE = 0x01, 0x03, 0x04, 0x07
 SNPCLEANINVALID, SNPMAKEINVALID = 0x09, 0x0A
 
 RESP_I, RESP_SC, RESP_UC, RESP_SD = 0, 1, 2, 3
@@ -445,12 +446,15 @@ class Capture:
             self.snoop_scripts[(self.segment, snoop_seq)] = dict(delay=snoop["delay"], provoke=seq)
         return seq
 
-    def triggered_snoop(self, line, opcode=SNPSHARED, idle=False, drain=False, filtered=False):
+    def triggered_snoop(self, line, opcode=SNPSHARED, idle=False, drain=False, filtered=False,
+                        crossing=None):
         # A snoop that no record asks for, sent when the test sequence says. A filtered one is
         # sent by a home that has just completed a drain request on the line, to the holders
-        # left in its snoop filter.
+        # left in its snoop filter. A crossing one is sent as the first request on its line
+        # reaches the home, whose completion then waits the given number of cycles.
         self.extra_snoops.append(dict(segment=self.segment, line=line, opcode=opcode, idle=idle,
-                                      drain=drain or filtered, filtered=filtered))
+                                      drain=drain or filtered, filtered=filtered,
+                                      crossing=crossing))
         if drain or filtered:
             # Answered from the shadow during the drain by one holder, the owner of a dirty
             # line first, which gives the line up. Any other holder keeps it clean.
@@ -501,6 +505,7 @@ def replay(capture):
             shadow = {}
             dirty_slots = set()
             dirty_owner = {}
+            written_back = {}
             pooled = 0
             counts = dict(req=0, retire=0, crc=0)
             err_seq = None
@@ -568,6 +573,9 @@ def replay(capture):
                         err_seq = seq
                     stopped = True
                 old_dirty = record["slot"] in dirty_slots
+                if opcode in COPYBACKS:
+                    written_back[line] = (record["requester"],
+                                          old_dirty and dirty_owner.get(line) == record["requester"])
                 if script["pass_dirty"] and opcode in DIRTY_READS:
                     dirty_slots.add(record["slot"])
                     dirty_owner[line] = record["requester"]
@@ -677,6 +685,10 @@ def replay(capture):
             flags = S_TRIGGERED
             state, holding = shadow.get(extra["line"], (I, 0))
             with_data, resp, source = 0, RESP_I, node_base
+            delay = 0
+            if extra["crossing"] is not None:
+                flags |= S_CROSSING
+                delay = extra["crossing"]
             if extra["drain"]:
                 # Answered from the shadow by one holder, which then gives the line up: the
                 # owner of buffered dirty data with that data, else the lowest holder without
@@ -686,7 +698,8 @@ def replay(capture):
                 if extra["filtered"]:
                     flags |= S_FILTERED
                 answer = None
-                if (state in (UD, SD) and extra["line"] in dirty_owner and
+                owner = dirty_owner.get(extra["line"])
+                if (state in (UD, SD) and owner is not None and (holding >> owner) & 1 and
                         extra["opcode"] != SNPMAKEINVALID):
                     answer = dirty_owner.pop(extra["line"])
                     dirty_slots.discard(capture.slots[extra["line"]])
@@ -702,10 +715,18 @@ def replay(capture):
             else:
                 flags |= S_UNLOGGED
                 status |= ST_DIVERGENCE
-            if not extra["drain"]:
+                if extra["crossing"] is not None:
+                    # Answered from the shadow while the line's write-back is outstanding. The
+                    # answer given here is the one that reads the buffer first, and the
+                    # testbench also takes the write-back carrying the data first.
+                    requester, buffered = written_back[extra["line"]]
+                    source = node_base + requester
+                    if buffered:
+                        with_data, resp = 1, RESP_I_PD
+            if not extra["drain"] and extra["crossing"] is None:
                 assert state == I, "triggered snoops go to lines that the engine does not hold"
             snoops.append(dict(kind=EXP_KIND_SNP, seq=0, requester=0, line=extra["line"],
-                               provoke=NONE, delay=0, snp_opcode=extra["opcode"],
+                               provoke=NONE, delay=delay, snp_opcode=extra["opcode"],
                                with_data=with_data, resp=resp, src_id=source, flags=flags,
                                home=capture.home_of(extra["line"]), segment=segment["segment"]))
 
@@ -1033,7 +1054,25 @@ def errors():
     capture.request(6, clean_line, READSHARED, latency=20, clean_data=True)
     capture.end()
     capture.close_segment(check_err_seq=True, status_mask=ST_ARMED | ERROR_BITS)
+
+    # A logged WriteBackFull of buffered dirty data crossed by a snoop without a record, which
+    # expires and is answered from the shadow while the write-back is outstanding
+    for offset in ARMED_CROSSING_OFFSETS:
+        line = fresh_lines(rng, 1, used)[0]
+        capture.request(5, line, READUNIQUE, latency=10, pass_dirty=True)
+        capture.request(5, line, WRITEBACKFULL,
+                        latency=ARMED_SNP_WAIT + capture.slot_of(line) // 2 + offset)
+        capture.end()
+        capture.triggered_snoop(line, SNPONCE, crossing=0)
+        capture.close_segment(check_err_seq=True, snp_wait=ARMED_SNP_WAIT,
+                              status_mask=ST_ARMED | ERROR_BITS)
     return capture
+
+
+CROSSING_LINES = 24
+CROSSING_START = -10
+ARMED_SNP_WAIT = 20
+ARMED_CROSSING_OFFSETS = (4, 6, 8, 10, 12)
 
 
 def capacity_segment(capture, rng, used, snooped, unlogged_store=False):
@@ -1192,6 +1231,38 @@ def drain_segments(capture, rng, used):
         capture.request(number + 2, line, READCLEAN, latency=10, corrupt=number == 0)
     capture.end()
     capture.close_segment(check_err_seq=True)
+
+    # Dirty lines whose buffered data the drain writes back while the home snoops the owner.
+    # CompDBIDResp waits the slot's search time plus a delay that grows from line to line, so
+    # the write-back and the answer from the shadow read the buffer in either order.
+    for number, line in enumerate(fresh_lines(rng, CROSSING_LINES, used)):
+        capture.request(1 + number % 7, line, READUNIQUE, latency=10, pass_dirty=True)
+        capture.triggered_snoop(line, SNPONCE, drain=True,
+                                crossing=capture.slot_of(line) // 2 + CROSSING_START + number)
+    capture.end()
+    capture.close_segment()
+
+    # Lines held SC by two requesters. The Evict of the higher one crosses a snoop that the
+    # lower one answers, and its retire lands before or after the answer's shadow write.
+    for number, line in enumerate(fresh_lines(rng, CROSSING_LINES, used)):
+        low = number % 4
+        capture.request(low, line, READCLEAN, latency=10)
+        capture.request(low + 4, line, READCLEAN, latency=10)
+        capture.triggered_snoop(line, SNPONCE, drain=True,
+                                crossing=capture.slot_of(line) // 2 + CROSSING_START + number)
+    capture.end()
+    capture.close_segment()
+
+    # A buffer line whose owner gave the line up to another node's MakeUnique, snooped during
+    # the drain. The new owner answers without data, from the shadow alone.
+    held(16)
+    taken = fresh_lines(rng, 1, used)[0]
+    capture.request(1, taken, READUNIQUE, latency=10, pass_dirty=True)
+    capture.request(3, taken, MAKEUNIQUE, latency=10, snoop_delay=1)
+    held(4)
+    capture.end()
+    capture.triggered_snoop(taken, SNPSHARED, drain=True)
+    capture.close_segment()
 
 
 def regs():

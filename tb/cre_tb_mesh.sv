@@ -112,7 +112,9 @@ module cre_tb_mesh
   logic [511:0] dirty [logic [41:0]];        // PassDirty data that a buffer line of the engine holds
   logic unlogged_store [logic [41:0]];        // dirty lines whose data the log never carries
   logic shadow_taken [logic [41:0]];          // lines that an answer from the shadow gave up
+  logic data_taken [logic [41:0]];            // lines whose dirty data an answer from the shadow carried
   logic answered_clean [logic [44:0]];        // {line, requester} answered I in place of logged data
+  logic shadow_answered [logic [44:0]];       // {line, requester} given up by an answer from the shadow
   logic [2:0] holder [logic [44:0]];          // {line, requester} -> line state
   int line_head [logic [41:0]];
   int dbid_owner [logic [11:0]];              // positive: request, negative: drain
@@ -330,7 +332,7 @@ module cre_tb_mesh
       end
     end
     for (int j = int'(segments[segment].first_snp); j < int'(segments[segment].first_snp) + int'(segments[segment].snp_total); j++) begin
-      if (!snp_answered[j] && !snp[j].flags[S_TRIGGERED]) begin
+      if (!snp_answered[j] && (!snp[j].flags[S_TRIGGERED] || (snp[j].flags[S_CROSSING] && snp_sent[j]))) begin
         left++;
       end
     end
@@ -768,6 +770,9 @@ module cre_tb_mesh
     end else begin
       line_head.delete(line);
     end
+    if (req[k].flags[F_COPYBACK] && crossing_snoop(line, 1'b0) >= 0) begin
+      schedule_snoop(crossing_snoop(line, 1'b0), cycle + 1);
+    end
 
     if (req[k].flags[F_RETRY]) begin
       int grant_due;
@@ -798,6 +803,7 @@ module cre_tb_mesh
     logic [2:0] requester;
     logic [6:0] offset;
     int d;
+    int j;
 
     line = flit.addr[47:6];
     offset = flit.src_id - node_base;
@@ -820,6 +826,14 @@ module cre_tb_mesh
     if (!holder.exists({line, requester}) && flit.opcode == REQ_EVICT &&
         answered_clean.exists({line, requester})) begin
       answered_clean.delete({line, requester});
+      holder[{line, requester}] = ST_SC;
+    end
+
+    // A drain read between an answer's search and its shadow write still finds the holder
+    // that the answer gave up, so that holder's Evict can cross the answer
+    if (!holder.exists({line, requester}) && flit.opcode == REQ_EVICT &&
+        shadow_answered.exists({line, requester})) begin
+      shadow_answered.delete({line, requester});
       holder[{line, requester}] = ST_SC;
     end
     if (!holder.exists({line, requester})) begin
@@ -886,6 +900,14 @@ module cre_tb_mesh
     if (drain_writeback[d]) begin
       drain_dbid[d] = take_dbid(-1 - d);
     end
+
+    // A crossing snoop leaves at once, and the completion waits its delay
+    j = crossing_snoop(line, 1'b1);
+    if (j >= 0) begin
+      schedule_snoop(j, cycle + 1);
+      complete_drain(d, cycle + 1 + int'(snp[j].delay));
+      return;
+    end
     if (home_filter && filter_pending(line)) begin
       if (filter_held.size() == 0) begin
         filter_line = line;
@@ -910,6 +932,16 @@ module cre_tb_mesh
                              4'd0)});
     end
   endtask
+
+  function automatic int crossing_snoop(logic [41:0] line, logic drain);
+    for (int j = int'(segments[segment].first_snp); j < int'(segments[segment].first_snp) + int'(segments[segment].snp_total); j++) begin
+      if (snp[j].flags[S_CROSSING] && snp[j].flags[S_DRAIN] == drain && !snp_sent[j] &&
+          snp[j].line[41:0] == line) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
 
   function automatic logic filter_pending(logic [41:0] line);
     for (int j = int'(segments[segment].first_snp); j < int'(segments[segment].first_snp) + int'(segments[segment].snp_total); j++) begin
@@ -1021,11 +1053,11 @@ module cre_tb_mesh
         return;
       end
       j = claim_snoop(j);
-      if (snp[j].with_data != 0 && !snp[j].flags[S_MISSING]) begin
+      if (snp[j].with_data != 0 && !snp[j].flags[S_MISSING] && !snp[j].flags[S_CROSSING]) begin
         fail($sformatf("snoop seq %0d answered without data, log has SnpRespData", snp[j].seq));
       end
-      check_snoop_answer(j, flit.resp, flit.src_id, flit.tgt_id);
-      finish_snoop(j);
+      check_snoop_answer(j, flit.resp, flit.src_id, flit.tgt_id, 1'b0);
+      finish_snoop(j, flit.src_id);
       return;
     end
 
@@ -1067,16 +1099,23 @@ module cre_tb_mesh
   endfunction
 
   task automatic check_snoop_answer(input int j, input logic [2:0] resp, input logic [6:0] source,
-                                    input logic [6:0] target);
+                                    input logic [6:0] target, input logic with_data);
+    logic [2:0] expected;
+    logic written_back;
     if (target != snp[j].home[6:0]) begin
       fail($sformatf("snoop answer TgtID %h, the home is %h", target, snp[j].home[6:0]));
     end
-    // Data that the engine does not hold is answered I, and the engine keeps the logged state
-    if (resp != (snp[j].flags[S_MISSING] ? RESP_I : snp[j].resp[2:0])) begin
+
+    // Data that the engine does not hold is answered I, and the engine keeps the logged state.
+    // A crossing snoop whose line the write-back carries is answered I without data, from
+    // NODE_BASE once the write-back has left the line in state I.
+    written_back = snp[j].flags[S_CROSSING] && snp[j].with_data != 0 && !with_data;
+    expected = (snp[j].flags[S_MISSING] || written_back) ? RESP_I : snp[j].resp[2:0];
+    if (resp != expected) begin
       fail($sformatf("snoop seq %0d on line %h answered with Resp %0d, expected %0d", snp[j].seq,
-                     snp[j].line[41:0], resp, snp[j].flags[S_MISSING] ? RESP_I : snp[j].resp[2:0]));
+                     snp[j].line[41:0], resp, expected));
     end
-    if (source != snp[j].src_id[6:0]) begin
+    if (source != snp[j].src_id[6:0] && !(written_back && source == node_base)) begin
       fail($sformatf("snoop seq %0d on line %h answered from SrcID %h, expected %h", snp[j].seq,
                      snp[j].line[41:0], source, snp[j].src_id[6:0]));
     end
@@ -1100,12 +1139,13 @@ module cre_tb_mesh
     end
   endtask
 
-  task automatic finish_snoop(input int j);
+  task automatic finish_snoop(input int j, input logic [6:0] source);
     int k;
     logic [2:0] state;
     snp_answered[j] = 1'b1;
     if (snp[j].flags[S_DRAIN]) begin
-      set_holder(snp[j].line[41:0], snp[j].src_id[2:0] - node_base[2:0], ST_I);
+      set_holder(snp[j].line[41:0], source[2:0] - node_base[2:0], ST_I);
+      shadow_answered[{snp[j].line[41:0], source[2:0] - node_base[2:0]}] = 1'b1;
       shadow_taken[snp[j].line[41:0]] = 1'b1;
     end
     if (snp[j].flags[S_TRIGGERED]) begin
@@ -1167,7 +1207,7 @@ module cre_tb_mesh
       snp_data[j][beat*256 +: 256] = flit.data;
       snp_beats[j]++;
       if (snp_beats[j] == 2'd1) begin
-        check_snoop_answer(j, flit.resp, flit.src_id, flit.tgt_id);
+        check_snoop_answer(j, flit.resp, flit.src_id, flit.tgt_id, 1'b1);
       end else begin
         logic [41:0] line;
         line = snp[j].line[41:0];
@@ -1177,7 +1217,10 @@ module cre_tb_mesh
         end
         memory[line] = snp_data[j];
         dirty.delete(line);
-        finish_snoop(j);
+        if (snp[j].flags[S_TRIGGERED]) begin
+          data_taken[line] = 1'b1;
+        end
+        finish_snoop(j, flit.src_id);
       end
       return;
     end
@@ -1194,18 +1237,23 @@ module cre_tb_mesh
     if (dbid_owner[flit.txn_id] < 0) begin
       int d;
       logic unknown;
+      logic taken;
       d = -1 - dbid_owner[flit.txn_id];
       unknown = unlogged_store.exists(drain_line[d]) && !dirty.exists(drain_line[d]);
+
+      // An answer from the shadow that carried the line first leaves the write-back Resp I
+      taken = data_taken.exists(drain_line[d]);
       if (flit.opcode != DAT_COPYBACKWRDATA ||
-          flit.resp != (unknown ? RESP_I : drain_state[d] == ST_UD ? RESP_UC_PD : RESP_SD_PD)) begin
+          flit.resp != ((unknown || taken) ? RESP_I : drain_state[d] == ST_UD ? RESP_UC_PD : RESP_SD_PD)) begin
         fail($sformatf("drain write-back data on line %h: opcode %h Resp %0d%s", drain_line[d],
                        flit.opcode, flit.resp,
-                       unknown ? ", the engine never held the line's data" : ""));
+                       unknown ? ", the engine never held the line's data" :
+                       taken ? ", an answer from the shadow has carried the line" : ""));
       end
       drain_data_in[d][beat*256 +: 256] = flit.data;
       drain_beats[d]++;
       if (drain_beats[d] == 2'd2) begin
-        if (unknown) begin
+        if (unknown || taken) begin
           if (flit.resp != RESP_I) begin
             fail($sformatf("WriteBackFull of line %h overwrites memory with data that the engine never held",
                            drain_line[d]));
@@ -1228,12 +1276,16 @@ module cre_tb_mesh
     begin
       int k;
       logic [255:0] expected;
+      logic taken;
       k = dbid_owner[flit.txn_id];
       if (!req_dbid[k]) begin
         fail($sformatf("write data for seq %0d before its DBIDResp", req[k].seq));
       end
+
+      // A CopyBack whose line an answer from the shadow has carried goes with Resp I
+      taken = req[k].flags[F_COPYBACK] && data_taken.exists(req[k].line[41:0]);
       if (flit.opcode != (req[k].flags[F_COPYBACK] ? DAT_COPYBACKWRDATA : DAT_NONCOPYBACKWRDATA) ||
-          flit.resp != req[k].dat_resp[2:0]) begin
+          flit.resp != (taken ? RESP_I : req[k].dat_resp[2:0])) begin
         fail($sformatf("write data for seq %0d: opcode %h Resp %0d", req[k].seq, flit.opcode,
                        flit.resp));
       end
@@ -1242,13 +1294,13 @@ module cre_tb_mesh
                        flit.src_id));
       end
       expected = log_words[int'(req[k].data_word) + beat];
-      if (flit.data !== expected) begin
+      if (!taken && flit.data !== expected) begin
         fail($sformatf("write data for seq %0d beat %0d differs from its data record", req[k].seq,
                        beat));
       end
       req_data[k][beat*256 +: 256] = flit.data;
       req_beats_in[k]++;
-      if (req_beats_in[k] == 2'd2) begin
+      if (req_beats_in[k] == 2'd2 && !taken) begin
         memory[req[k].line[41:0]] = req_data[k];
         if (req[k].flags[F_COPYBACK]) begin
           dirty.delete(req[k].line[41:0]);
@@ -1371,7 +1423,9 @@ module cre_tb_mesh
     dirty.delete();
     unlogged_store.delete();
     shadow_taken.delete();
+    data_taken.delete();
     answered_clean.delete();
+    shadow_answered.delete();
     line_ns.delete();
     dbid_owner.delete();
     grants.delete();

@@ -106,6 +106,7 @@ package cre_tb_pkg;
   localparam int S_DRAIN = 3;
   localparam int S_MISSING = 4;               // data asked for that the engine does not hold
   localparam int S_FILTERED = 5;              // sent by the home once it completes a drain request
+  localparam int S_CROSSING = 6;              // sent as a request that gives its line up reaches the home
 
   // Segment flags
   localparam int G_CHECK_COUNTS = 0;

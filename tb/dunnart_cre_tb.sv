@@ -553,7 +553,8 @@ module dunnart_cre_tb;
     // sends them to every holder of a line. A filtering home sends its own.
     for (int j = int'(u_mesh.segments[number].first_snp);
          j < int'(u_mesh.segments[number].first_snp) + int'(u_mesh.segments[number].snp_total); j++) begin
-      if (u_mesh.snp[j].flags[S_DRAIN] && !u_mesh.snp[j].flags[S_FILTERED]) begin
+      if (u_mesh.snp[j].flags[S_DRAIN] && !u_mesh.snp[j].flags[S_FILTERED] &&
+          !u_mesh.snp[j].flags[S_CROSSING]) begin
         u_mesh.trigger_snoop(j);
       end
     end
@@ -568,7 +569,9 @@ module dunnart_cre_tb;
         if (!u_mesh.snp_answered[j]) begin
           fail($sformatf("snoop on line %h during the drain never answered", u_mesh.snp[j].line[41:0]));
         end
-        drained_before = u_mesh.drain_total;
+        if (!u_mesh.snp[j].flags[S_CROSSING]) begin
+          drained_before = u_mesh.drain_total;
+        end
       end
     end
     waited = 0;
