@@ -448,8 +448,10 @@ disarmed and still busy. Both shadow banks are searched for its line address (up
 reads in each bank). A slot in state I does not match, so a line that no requester holds is
 not found.
 
-- If a slot holds the line in UD or SD and a dirty buffer line holds its data, the answer is
-  SnpRespData I_PD with that line, from the owner recorded with it.
+- If a slot holds the line in UD or SD, a dirty buffer line holds its data and the owner
+  recorded with that line is a holder in the searched word, the answer is SnpRespData I_PD
+  with that line, from that owner. A buffer line whose owner is no longer a holder is not
+  sent, and the line is answered as a dirty line without a buffer line.
 - SnpMakeInvalid is the exception. It is always answered SnpResp I without data, from the
   lowest-numbered holder. The slot's dirty buffer line is not sent, and the end of the
   drain frees it.
@@ -457,16 +459,18 @@ not found.
   slot's sharers.
 - SrcID is ``NODE_BASE`` plus the answering holder, or ``NODE_BASE`` when the line is not
   found or is found with no holder. A line that is not found leaves the shadow unwritten.
-- Only the answering holder gives the line up, whatever the snoop opcode. Its sharer bit is
-  cleared, and the slot goes to SC while other holders are left, or to I when none is. Dirty
-  data that a buffer line holds leaves with the first answer other than SnpMakeInvalid, so
-  the holders left keep the line clean. A dirty line without a buffer line is covered under
-  Limits.
+- Only the answering holder gives the line up, whatever the snoop opcode. The answer's
+  shadow write clears its sharer bit in the slot's word as it stands at that write, so a
+  retire that lands during the search is kept. The slot goes to SC while other holders are
+  left in that word, or to I when none is. Dirty data that a buffer line holds leaves once,
+  with the first answer other than SnpMakeInvalid or with a CopyBackWrData of the line that
+  reads the buffer first (Collisions), so the holders left keep the line clean. A dirty line
+  without a buffer line is covered under Limits.
 
 A home that snoops two holders of one line sends two identical flits, and the engine answers
-one from each holder. When a buffer line holds the line's dirty data, the first answer comes
-from the owner recorded with it (SnpMakeInvalid excepted), and otherwise from the
-lowest-numbered holder. The next answer comes from the lowest-numbered holder left.
+one from each holder. When a buffer line holds the line's dirty data and its recorded owner is
+a holder, the first answer comes from that owner (SnpMakeInvalid excepted), and otherwise
+from the lowest-numbered holder. The next answer comes from the lowest-numbered holder left.
 
 While the engine is disarmed and idle, the shadow is not searched. The idle responder answers
 each snoop with SnpResp I, SrcID ``NODE_BASE``, TgtID the snoop's SrcID, TxnID the snoop's
@@ -543,6 +547,14 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - The snoop is answered when its record reaches the head of the queue. It does not wait
        for the request. The snoop update reaches the shadow before that request retires. A
        write whose line a snoop has taken sends CopyBackWrData with Resp I.
+   * - A snoop answered from the shadow while a CopyBack of its line is outstanding
+     - The line's dirty data leaves once. Whichever of the answer and the CopyBackWrData
+       reads the write-data buffer first carries it. The answer reads the buffer only after its
+       shadow write, and the CopyBackWrData takes its Resp at its own read. If the answer
+       reads first, it is SnpRespData I_PD and the CopyBackWrData has Resp I with every BE bit
+       low. If the CopyBackWrData reads first, it carries the line with the Resp of its state
+       and frees the slot's dirty buffer line, and the answer is SnpResp I without data, from
+       ``NODE_BASE`` when the write-back has retired before the search reached the slot.
    * - A snoop when the engine has no free place for one
      - Cannot happen. The engine gives an RXSNP credit only for a free place, so the mesh
        holds the snoop until a place frees. Each held snoop is answered within ``SNP_WAIT``
@@ -609,8 +621,8 @@ The data of a drain write-back depends on whether a buffer line holds the line:
   the WriteBackFull is sent. ``ERR_SEQ`` takes 0 if no error came first, and the drain runs
   to its end.
 
-As for any CopyBack, a snoop that has taken the line from the sender since the request was
-sent turns the data into Resp I with every BE bit low.
+As for any CopyBack, a snoop answer that has taken the line from the sender before the
+CopyBackWrData reads the buffer turns the data into Resp I with every BE bit low (Collisions).
 
 When the engine is disarmed and idle, the link layer, the credit counters and the idle
 responder stay clocked. The receive link follows the mesh, and a snoop brings the transmit
@@ -692,9 +704,9 @@ shadow.
 - An answer from the shadow names a holder, not the snooped node, because the SNP flit
   carries no TgtID. A home that snoops a subset of the holders for another reason gets the
   answer from the lowest-numbered holder left, or from the recorded owner of buffered dirty
-  data. A home that snoops a node that the shadow does not list gets the answer in the same
-  way, or from ``NODE_BASE`` + 0 when the shadow lists no holder or does not hold the
-  line. The home nodes must therefore accept
+  data while that owner is a holder. A home that snoops a node that the shadow does not list
+  gets the answer in the same way, or from ``NODE_BASE`` + 0 when the shadow lists no holder
+  or does not hold the line. The home nodes must therefore accept
   a snoop answer from any of the engine's node IDs and match it by TxnID and count.
 - The holder that writes back a dirty line need not be the node that the home holds as
   owner. The home nodes must accept a WriteBackFull with Resp I from a node that they hold as

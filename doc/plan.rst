@@ -979,11 +979,11 @@ Changes after the freeze:
   earlier placement (runs/place_timing.rst). Each reset now releases one cycle later. The
   design's bench passed all its runs on the changed RTL (``signoff run --only
   lock,design,bench``).
-- A snoop answered from the shadow clears only the answering holder's sharer bit in
-  ``cre_reconstructor``, and the slot stays in SC while other holders are left. Reason:
-  finding O1 of *Dunnart-CRE design review*. In the disarm run, two SnpUnique snoops to one
-  line held by requesters 2 and 5 during the drain got their second answer from ``NODE_BASE``
-  + 0, so the home never heard from requester 5.
+- A snoop answered from the shadow clears only the answering holder's sharer bit, which
+  ``cre_shadow`` does in the word as it reads it at the answer's write, and the slot stays in
+  SC while other holders are left. Reason: finding O1 of *Dunnart-CRE design review*. In the
+  disarm run, two SnpUnique snoops to one line held by requesters 2 and 5 during the drain got
+  their second answer from ``NODE_BASE`` + 0, so the home never heard from requester 5.
 - A drain write-back with no buffered data sends CopyBackWrData with Resp I
   (``cre_scoreboard``), and ``cre_wdb`` drives every BE bit low in CopyBackWrData with Resp I.
   Reason: finding O2. In the disarm and errors runs the WriteBackFull of a line whose store
