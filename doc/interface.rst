@@ -462,10 +462,11 @@ not found.
 - Only the answering holder gives the line up, whatever the snoop opcode. The answer's
   shadow write clears its sharer bit in the slot's word as it stands at that write, so a
   retire that lands during the search is kept. The slot goes to SC while other holders are
-  left in that word, or to I when none is. Dirty data that a buffer line holds leaves once,
-  with the first answer other than SnpMakeInvalid or with a CopyBackWrData of the line that
-  reads the buffer first (Collisions), so the holders left keep the line clean. A dirty line
-  without a buffer line is covered under Limits.
+  left in that word, or to I when none is. If a retire has already removed the answering
+  holder, the state stays as the retire wrote it unless no holder is left. Dirty data that a
+  buffer line holds leaves once, with the first answer other than SnpMakeInvalid or with a
+  CopyBackWrData of the line that reads the buffer first (Collisions), so the holders left
+  keep the line clean. A dirty line without a buffer line is covered under Limits.
 
 A home that snoops two holders of one line sends two identical flits, and the engine answers
 one from each holder. When a buffer line holds the line's dirty data and its recorded owner is

@@ -230,19 +230,26 @@ module cre_shadow
   // WRITE REGISTER
   // No retire is picked while a snoop update is in flight, so the two never meet here. An
   // update that releases one holder clears its bit in the word as read now, because a retire
-  // may have changed the word since the search that chose the holder.
+  // may have changed the word since the search that chose the holder. A holder that such a
+  // retire has already removed leaves the state as the retire wrote it.
   shadow_word_t su_base;
   shadow_word_t su_word;
   logic [7:0] su_remaining;
+  logic su_holds;
 
   assign su_base = su2_bank_q ? bank_rdata[1] : bank_rdata[0];
   assign su_remaining = su_base.sharers & ~su_sharers_q;
+  assign su_holds = (su_base.sharers & su_sharers_q) != 8'b0;
 
   always_comb begin
     su_word = su_base;
     su_word.seq = su_seq_q;
     if (su_release_q) begin
-      su_word.state = (su_remaining != 8'b0) ? ST_SC : ST_I;
+      if (su_remaining == 8'b0) begin
+        su_word.state = ST_I;
+      end else if (su_holds) begin
+        su_word.state = ST_SC;
+      end
       su_word.sharers = su_remaining;
     end else begin
       su_word.state = su_state_q;

@@ -118,11 +118,6 @@ timescale = "1ns/1ps"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
-module = "cre_wdb"
-text = ["end else if (release_hold_q) begin", "if (dirty_release_valid && (rsv_done_valid || release_hold_q)) begin"]
-reason = "release_hold_q is set only when a reserved read and a copy-back retire in one cycle, and the scoreboard retires one entry a cycle while reserved_q (ReadShared, ReadUnique, ReadNotSharedDirty) and copyback_q (WriteBackFull, WriteCleanFull, WriteEvictFull) never mark the same entry"
-
-[[coverage.exclude]]
 module = "cre_drain"
 text = ["if (rd_resp_valid) begin"]
 reason = "the shadow registers drn_rd_resp_valid from the accepted read, so the word always arrives in the first WAIT_WORD cycle and the state never waits"
