@@ -437,16 +437,21 @@ order.
   slot's dirty buffer line, beat 0 with DataID 0 and beat 1 with DataID 2, BE all ones.
 - After answering, the slot's shadow word takes the record's ``post_state``,
   ``post_sharers`` and sequence bits. The line and home fields are kept.
-- A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record is
-  answered from the shadow, and ``STATUS.divergence`` is set, which stops the replay. The wait
-  counts only while the engine is armed.
+- A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record
+  expires. It is answered from the shadow, and ``STATUS.divergence`` is set, which stops the
+  replay. The wait counts only while the engine is armed.
 - Each answer carries the snoop's QoS. SnpRespData carries the snoop's address bits [5:4] as
   CCID.
 
 A snoop is answered from the shadow when its wait expires, and at once while the engine is
 disarmed and still busy. Both shadow banks are searched for its line address (up to 256
-reads in each bank). A slot in state I does not match, so a line that no requester holds is
-not found.
+reads in each bank, about 270 mesh cycles for the answer when nothing else reads the
+banks). A slot in state I does not match, so a line that no requester holds is not found.
+
+One search runs at a time, and answers from records go first. Each search takes the next
+eligible place after the one searched last, wrapping, so a held snoop is answered by the
+eighth search that starts after its wait expires or, while the engine is disarmed, after it
+takes its place.
 
 - If a slot holds the line in UD or SD and a dirty buffer line holds its data, the answer is
   SnpRespData I_PD with that line, from the owner recorded with it.
@@ -545,13 +550,14 @@ The table gives the outcome wherever two requests meet on one address or resourc
        write whose line a snoop has taken sends CopyBackWrData with Resp I.
    * - A snoop when the engine has no free place for one
      - Cannot happen. The engine gives an RXSNP credit only for a free place, so the mesh
-       holds the snoop until a place frees. Each held snoop is answered within ``SNP_WAIT``
-       cycles, so places always free.
+       holds the snoop until a place frees. Every held snoop leaves its place, from its record
+       or from the shadow within eight searches of its expiry, so places always free.
    * - Two snoops to one line whose records are queued
      - Answered in log order. Two snoops with identical flits (for example one home snooping
        two sharers) match the two records in turn.
    * - Two snoops answered from the shadow
-     - One at a time, in an order that is free. A search starts only after the previous
+     - One at a time, taken in turn by place (Snoops), so their order at the pins is free
+       within that bound. A search starts only after the previous
        answer's shadow write has reached the bank, so it sees that answer. Two identical
        snoops to a line with two holders are therefore answered from different holders.
    * - A snoop answered from the shadow on a line whose drain request is outstanding

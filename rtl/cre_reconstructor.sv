@@ -104,6 +104,19 @@ module cre_reconstructor
     return index;
   endfunction
 
+  // First set bit after the last place searched, wrapping, so every held snoop is searched
+  // within HOLD searches however fast new snoops refill the low places.
+  function automatic logic [HOLD_W-1:0] after(input logic [HOLD-1:0] bits, input logic [HOLD_W-1:0] last);
+    logic [HOLD_W-1:0] index;
+    index = last;
+    for (int step = HOLD; step >= 1; step--) begin
+      if (bits[HOLD_W'(int'(last) + step)]) begin
+        index = HOLD_W'(int'(last) + step);
+      end
+    end
+    return index;
+  endfunction
+
   // Borrow chain as a parallel prefix, so a wait timer costs four OR levels and an XOR.
   function automatic logic [15:0] decrement(input logic [15:0] value);
     logic [15:0] prefix;
@@ -403,7 +416,7 @@ module cre_reconstructor
       update_sharers_q <= head_q.post_sharers;
       update_seq_q <= head_q.seq;
     end else if (start_shadow || start_expired) begin
-      sel_q <= start_shadow ? lowest(held_valid_q) : lowest(expired_q);
+      sel_q <= start_shadow ? after(held_valid_q, sel_q) : after(expired_q, sel_q);
       record_answer_q <= 1'b0;
     end
 
