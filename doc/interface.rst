@@ -391,9 +391,26 @@ Release rule
 ~~~~~~~~~~~~
 
 An entry is ready when all older entries on the same slot have retired, the shadow state of
-the slot equals the entry's pre-state, and the replay is not stopped. The oldest ready entry
-is granted, one a cycle. Requests on different slots are granted in whatever order they
-become ready, so their order at the pins is free.
+the slot equals the entry's pre-state, the replay is not stopped, and the snoops that it can
+provoke have room (below). The oldest ready entry is granted, one a cycle. Requests on
+different slots are granted in whatever order they become ready, so their order at the pins
+is free.
+
+The engine holds eight snoops for their records (Snoops), and a snoop for a later record
+must never take the place that the head record's snoop needs. A grant is therefore held back
+while the granted requests could fill every place:
+
+- A request can provoke snoops unless it is ReadNoSnp, WriteNoSnpFull, a copy-back or a drain
+  request, or its pre-state is I. It counts as one snoop when its pre-state is UC or UD, and
+  as seven when it is SC or SD.
+- Such a request is ready only while the requests that have been granted and have not
+  retired count at most six snoops, or none for a request that counts seven. It also waits
+  while another such request is ready, so two of them are never granted in consecutive
+  cycles.
+- The request on the slot of the record at the head of the snoop-response queue is never
+  held back, because its snoop answers the head record.
+
+The count assumes that a home snoops only requesters that hold the line.
 
 When an entry retires, the slot's shadow word is written with state = post-state, the
 requester's sharer bit set (cleared when the post-state is I, and for every drain request),
@@ -422,9 +439,14 @@ Bits         Field                 Width   Meaning
 Snoops
 ~~~~~~
 
-Snoops are answered in log order. The engine holds up to eight snoops waiting for their
-records, and a queue of the snoop-response records that the decoder has read, in sequence
-order.
+Snoops are answered in log order. The engine takes up to ten snoops: two in a queue at the
+port, in arrival order, and eight in places where they wait for their records. It also keeps
+a queue of the snoop-response records that the decoder has read, in sequence order.
+
+- The first queued snoop takes a place as soon as one is free, and its wait starts then.
+- A place frees in the second cycle after the port has taken its answer. The first queued
+  snoop moves into it in that cycle, and the RXSNP credit for the queue entry that it leaves
+  is given two cycles later.
 
 - A held snoop matches a record when the snoop address bits [47:6] equal the record's line
   and the snoop opcode equals the record's ``snp_opcode``.
@@ -496,7 +518,8 @@ dropped only from RUN, so ACTIVATE and DEACTIVATE always run to completion.
   is seen, and falls after the request has fallen and all credits that the engine
   gave have come back, as a flit or as LCrdReturn.
 - In RUN the engine gives up to 15 credits on RXRSP and RXDAT, and on RXSNP only as many as it
-  has free snoop places. A snoop therefore cannot arrive without a place to hold it.
+  has free entries in its snoop queue. A snoop therefore cannot arrive without room to hold
+  it.
 - ``chi_tx*_flitpend`` is high while the transmit link is out of STOP.
 - ``chi_txsactive`` is high while the engine is armed or busy, holds a snoop, or has a flit to
   send.
@@ -549,9 +572,10 @@ The table gives the outcome wherever two requests meet on one address or resourc
        for the request. The snoop update reaches the shadow before that request retires. A
        write whose line a snoop has taken sends CopyBackWrData with Resp I.
    * - A snoop when the engine has no free place for one
-     - Cannot happen. The engine gives an RXSNP credit only for a free place, so the mesh
-       holds the snoop until a place frees. Every held snoop leaves its place, from its record
-       or from the shadow within eight searches of its expiry, so places always free.
+     - Cannot happen. The engine gives an RXSNP credit only for a free entry of its snoop
+       queue, so the mesh holds the snoop until one frees. Every held snoop leaves its place,
+       from its record or from the shadow within eight searches of its expiry, so places
+       always free. The grants leave a place for the head record's snoop (Release rule).
    * - Two snoops to one line whose records are queued
      - Answered in log order. Two snoops with identical flits (for example one home snooping
        two sharers) match the two records in turn.

@@ -15,6 +15,8 @@ module cre_reconstructor
   output logic                   ev_divergence,
   output logic                   ev_crc_error,
   output logic [SEQ_W-1:0]       ev_seq,
+  output logic                   head_valid,
+  output logic [SLOT_W-1:0]      head_slot,
 
   // SNOOP-RESPONSE RECORDS
   input  logic                   snprec_valid,
@@ -511,6 +513,8 @@ module cre_reconstructor
   assign find_line = held_line_q[sel_q];
 
   assign busy = (held_valid_q != '0) || (state_q != IDLE);
+  assign head_valid = head_valid_q;
+  assign head_slot = head_q.slot;
 
   // READ DATA CRC
   logic crc_in_valid;

@@ -18,6 +18,10 @@ module cre_scoreboard
   output logic                  ev_capacity_error,
   output logic [SEQ_W-1:0]      ev_seq,
 
+  // HEAD SNOOP RECORD
+  input  logic                  head_valid,
+  input  logic [SLOT_W-1:0]     head_slot,
+
   // ALLOCATION
   input  logic                  alloc_valid,
   output logic                  alloc_ready,
@@ -571,17 +575,59 @@ module cre_scoreboard
     end
   end
 
-  // READY
+  // SNOOP ROOM
+  // The reconstructor holds eight snoops. A request that can provoke snoops is held back
+  // unless the snoops that every granted request can still provoke fit in seven places, so
+  // the snoop of the head record always finds the eighth. A line in UC or UD has one holder to
+  // snoop, a line in SC or SD up to seven. The head record's own request is never held back.
+  // An entry ready in this cycle may be granted before the count sees it, so no other waits
+  // behind it for a cycle.
   logic [N-1:0] grant;
+  logic [N-1:0] snoop_one;
+  logic [N-1:0] snoop_all;
+  logic [N-1:0] snoop_head;
+  logic [N-1:0] snoop_open;
+  logic [4:0] open_one;
+  logic open_all;
+  logic snoop_waiting;
+  logic room_one;
+  logic room_all;
+
+  for (genvar e = 0; e < N; e++) begin : g_snoop_class
+    logic can_snoop;
+
+    assign can_snoop = snp_attr_q[e] && !copyback_q[e] && !drain_q[e];
+    assign snoop_one[e] = can_snoop && ((pre_q[e] == ST_UC) || (pre_q[e] == ST_UD));
+    assign snoop_all[e] = can_snoop && ((pre_q[e] == ST_SC) || (pre_q[e] == ST_SD));
+    assign snoop_head[e] = head_valid && (slot_q[e] == head_slot);
+  end
+
+  assign snoop_open = valid_q & issued_q;
+  assign open_all = |(snoop_open & snoop_all);
+  assign snoop_waiting = |(ready_q & (snoop_one | snoop_all) & ~snoop_head);
+  assign room_one = !open_all && (open_one < 5'd7) && !snoop_waiting;
+  assign room_all = !open_all && (open_one == 5'd0) && !snoop_waiting;
+
+  always_comb begin
+    open_one = '0;
+    for (int e = 0; e < N; e++) begin
+      open_one = open_one + 5'(snoop_open[e] && snoop_one[e]);
+    end
+  end
+
+  // READY
   logic [N-1:0] ready_d;
   logic [N-1:0] drop;
 
   for (genvar e = 0; e < N; e++) begin : g_ready
     logic first_send;
     logic resend;
+    logic snoop_room;
+
+    assign snoop_room = snoop_head[e] || (snoop_one[e] ? room_one : (!snoop_all[e] || room_all));
 
     // Drain requests skip the pre-state check and ignore stop, so a drain always finishes.
-    assign first_send = valid_q[e] && cv_q[e] && !(|dep_q[e]) && (drain_q[e] || (copy_q[e].state == pre_q[e])) && !issued_q[e] && (drain_q[e] || go_q);
+    assign first_send = valid_q[e] && cv_q[e] && !(|dep_q[e]) && (drain_q[e] || (copy_q[e].state == pre_q[e])) && !issued_q[e] && (drain_q[e] || go_q) && snoop_room;
     assign resend = valid_q[e] && retry_q[e] && cgrant_q[e];
     // Once disarmed, an entry that waits for a PCrdGrant is dropped as well, because its grant
     // may have been lost to a full pool and the home keeps no transaction for a retried request.

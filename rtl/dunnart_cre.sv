@@ -336,6 +336,8 @@ module dunnart_cre
   logic                  rc_ev_divergence;
   logic                  rc_ev_crc_error;
   logic [SEQ_W-1:0]      rc_ev_seq;
+  logic                  head_valid;
+  logic [SLOT_W-1:0]     head_slot;
   logic [SEQ_W-1:0]      ev_seq;
 
   // LOG INGEST
@@ -419,6 +421,8 @@ module dunnart_cre
     .ev_retire           (ev_retire),
     .ev_capacity_error   (ev_capacity_error),
     .ev_seq              (sb_ev_seq),
+    .head_valid          (head_valid),
+    .head_slot           (head_slot),
     .alloc_valid         (alloc_valid),
     .alloc_ready         (alloc_ready),
     .alloc_rec           (alloc_rec),
@@ -484,6 +488,8 @@ module dunnart_cre
     .ev_divergence   (rc_ev_divergence),
     .ev_crc_error    (rc_ev_crc_error),
     .ev_seq          (rc_ev_seq),
+    .head_valid      (head_valid),
+    .head_slot       (head_slot),
     .snprec_valid    (snprec_valid),
     .snprec_ready    (snprec_ready),
     .snprec          (snprec),
