@@ -131,6 +131,7 @@ RESP_I, RESP_SC, RESP_UC, RESP_SD = 0, 1, 2, 3
 RESP_I_PD, RESP_SC_PD, RESP_UD_PD, RESP_SD_PD = 4, 5, 6, 7
 
 MEM_ATTR_WB = 0b1101
+STREAM_SNOOPS = 20
 LINE_BYTES = 64
 WDB_LINES = 64
 CREDIT_POOL = 4
@@ -696,7 +697,8 @@ def replay(capture):
                 if answer is not None:
                     source = node_base + answer
                     holding &= ~(1 << answer)
-                shadow[extra["line"]] = (SC if holding else I, holding)
+                if extra["line"] in shadow:
+                    shadow[extra["line"]] = (SC if holding else I, holding)
             elif extra["idle"]:
                 flags |= S_IDLE
             else:
@@ -824,7 +826,8 @@ def race():
     for number, line in enumerate(held):
         capture.request(number % 8, line, READCLEAN, latency=20)
 
-    # Full scoreboard of requests that each wait for their snoops, whose records follow them
+    # More requests that each wait for a snoop than the snoop places can take, so all but
+    # eight are held back
     for number, line in enumerate(held):
         capture.request((number + 4) % 8, line, READUNIQUE, latency=40, snoop_delay=200)
 
@@ -1080,6 +1083,31 @@ def snoops():
     # An unlogged snoop after the end of the log
     capture.triggered_snoop(next(filler), SNPSHARED)
     capture.close_segment(check_err_seq=True)
+
+    # Twelve later ReadUniques are ready while the head record's ReadUnique waits behind a slow
+    # read on its line, and each home snoops as soon as its request arrives
+    later = fresh_lines(rng, 12, used)
+    slow_line = fresh_lines(rng, 1, used)[0]
+    for number, line in enumerate(later):
+        capture.request(number % 8, line, READSHARED, latency=20)
+    capture.request(0, slow_line, READSHARED, latency=600)
+    capture.request(1, slow_line, READUNIQUE, latency=20)
+    for number, line in enumerate(later):
+        capture.request((number + 1) % 8, line, READUNIQUE, latency=20)
+    capture.end()
+    capture.close_segment(snp_wait=0xFFFF)
+
+    # Snoops that match no record, four kept in flight, answered from the shadow while the
+    # engine is disarmed and then as each wait expires
+    capture.end()
+    for line in fresh_lines(rng, STREAM_SNOOPS, used):
+        capture.triggered_snoop(line, SNPSHARED, drain=True)
+    capture.close_segment(snp_wait=0xFFFF, disarm_at_end=True,
+                          status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS)
+    capture.end()
+    for line in fresh_lines(rng, STREAM_SNOOPS, used):
+        capture.triggered_snoop(line, SNPSHARED)
+    capture.close_segment(snp_wait=20, check_err_seq=True)
     return capture
 
 

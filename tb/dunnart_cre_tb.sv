@@ -673,14 +673,14 @@ module dunnart_cre_tb;
     stop_stream();
   endtask
 
+  // Reads that can provoke one snoop each are held back once seven wait ahead of the head
+  // record's own, so the forty in a row keep seven or eight waiting
   task automatic test_race();
-    logic [31:0] data;
     power_up();
     replay(0, 20000);
-    reg_read(REG_CONFIG, data);
-    if (u_mesh.peak_snoop_wait < int'(data[7:0])) begin
-      fail($sformatf("at most %0d requests waited for snoops at once, the scoreboard holds %0d",
-                     u_mesh.peak_snoop_wait, data[7:0]));
+    if (u_mesh.peak_snoop_wait < 7 || u_mesh.peak_snoop_wait > 8) begin
+      fail($sformatf("at most %0d requests waited for snoops at once, expected 7 or 8",
+                     u_mesh.peak_snoop_wait));
     end
     stop_stream();
   endtask
@@ -762,6 +762,86 @@ module dunnart_cre_tb;
     stop_stream();
     if (u_mesh.reversed_snoops() == 0) fail("no two snoops reached the engine out of logged order");
     if (early_snoops() == 0) fail("no snoop reached the engine before its record");
+    disarm_and_drain(0);
+    u_mesh.check_drained();
+    reg_write(REG_ERR_CLEAR, 32'h1);
+
+    // Snoops of later records fill the places before the head record's request is granted
+    replay(1, 20000);
+    stop_stream();
+    disarm_and_drain(1);
+    u_mesh.check_drained();
+
+    // Four unmatched snoops in flight, answered from the shadow while disarmed
+    u_mesh.start_segment(2);
+    configure(2);
+    start_stream(2);
+    mesh_cycles(100);
+    u_mesh.drain_allowed = 1'b1;
+    snoop_stream(2, 1'b1);
+    poll_status(16'h0006, 16'h0000, 40);
+    stop_stream();
+    check_registers(2);
+    u_mesh.check_segment(1'b0);
+
+    // The same while armed, each answered once its wait expires
+    u_mesh.start_segment(3);
+    configure(3);
+    start_stream(3);
+    mesh_cycles(100);
+    snoop_stream(3, 1'b0);
+    check_registers(3);
+    u_mesh.check_segment(1'b0);
+    stop_stream();
+  endtask
+
+  // Keeps four snoops of the segment in flight and sends the next as soon as one is answered.
+  // A snoop may see at most eight others answered between its send and its own answer.
+  task automatic snoop_stream(input int number, input logic disarm);
+    int first;
+    int last;
+    int next;
+    int answered;
+    int waited;
+    int base [0:MAX_SNP-1];
+    logic counted [0:MAX_SNP-1];
+    first = int'(u_mesh.segments[number].first_snp);
+    last = first + int'(u_mesh.segments[number].snp_total);
+    for (int j = first; j < last; j++) begin
+      counted[j] = 1'b0;
+      base[j] = 0;
+    end
+    answered = 0;
+    for (next = first; next < last && next < first + 4; next++) begin
+      u_mesh.trigger_snoop(next);
+    end
+    if (disarm) begin
+      mesh_cycles(20);
+      reg_write(REG_CTRL, {17'd0, u_mesh.segments[number].node_base[6:0], 8'h00});
+    end
+    waited = 0;
+    while (answered < last - first && waited < 400 * (last - first)) begin
+      mesh_cycles(1);
+      waited++;
+      for (int j = first; j < last; j++) begin
+        if (u_mesh.snp_answered[j] && !counted[j]) begin
+          counted[j] = 1'b1;
+          if (answered - base[j] > 8) begin
+            fail($sformatf("snoop on line %h answered after %0d others that came after it",
+                           u_mesh.snp[j].line[41:0], answered - base[j]));
+          end
+          answered++;
+          if (next < last) begin
+            base[next] = answered;
+            u_mesh.trigger_snoop(next);
+            next++;
+          end
+        end
+      end
+    end
+    if (answered < last - first) begin
+      fail($sformatf("only %0d of %0d streamed snoops answered", answered, last - first));
+    end
   endtask
 
   function automatic int early_snoops();
