@@ -576,18 +576,16 @@ module cre_scoreboard
   end
 
   // SNOOP ROOM
-  // The reconstructor holds eight snoops. A request that can provoke snoops is held back
-  // unless the snoops that every granted request can still provoke fit in seven places, so
-  // the snoop of the head record always finds the eighth. A line in UC or UD has one holder to
-  // snoop, a line in SC or SD up to seven. The head record's own request is never held back.
-  // An entry ready in this cycle may be granted before the count sees it, so no other waits
-  // behind it for a cycle.
+  // The head record's snoop must always find one of the reconstructor's eight places, so a
+  // request that can provoke snoops waits until those of the granted requests fit in seven.
+  // The request on the head record's slot never waits. An entry that is ready now may be
+  // granted before the count sees it, so no other such entry becomes ready behind it.
   logic [N-1:0] grant;
   logic [N-1:0] snoop_one;
   logic [N-1:0] snoop_all;
   logic [N-1:0] snoop_head;
   logic [N-1:0] snoop_open;
-  logic [4:0] open_one;
+  logic [IDX_W:0] open_one;
   logic open_all;
   logic snoop_waiting;
   logic room_one;
@@ -605,13 +603,13 @@ module cre_scoreboard
   assign snoop_open = valid_q & issued_q;
   assign open_all = |(snoop_open & snoop_all);
   assign snoop_waiting = |(ready_q & (snoop_one | snoop_all) & ~snoop_head);
-  assign room_one = !open_all && (open_one < 5'd7) && !snoop_waiting;
-  assign room_all = !open_all && (open_one == 5'd0) && !snoop_waiting;
+  assign room_one = !open_all && (open_one < (IDX_W+1)'(7)) && !snoop_waiting;
+  assign room_all = !open_all && (open_one == '0) && !snoop_waiting;
 
   always_comb begin
     open_one = '0;
     for (int e = 0; e < N; e++) begin
-      open_one = open_one + 5'(snoop_open[e] && snoop_one[e]);
+      open_one = open_one + (IDX_W+1)'(snoop_open[e] && snoop_one[e]);
     end
   end
 
