@@ -443,11 +443,6 @@ Snoops are answered in log order. The engine takes up to ten snoops: two in a qu
 port, in arrival order, and eight in places where they wait for their records. It also keeps
 a queue of the snoop-response records that the decoder has read, in sequence order.
 
-- The first queued snoop takes a place as soon as one is free, and its wait starts then.
-- A place frees in the second cycle after the port has taken its answer. The first queued
-  snoop moves into it in that cycle, and the RXSNP credit for the queue entry that it leaves
-  is given two cycles later.
-
 - A held snoop matches a record when the snoop address bits [47:6] equal the record's line
   and the snoop opcode equals the record's ``snp_opcode``.
 - In each cycle, a held snoop that matches the record at the head of the queue is answered
@@ -461,19 +456,19 @@ a queue of the snoop-response records that the decoder has read, in sequence ord
   ``post_sharers`` and sequence bits. The line and home fields are kept.
 - A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record
   expires. It is answered from the shadow, and ``STATUS.divergence`` is set, which stops the
-  replay. The wait counts only while the engine is armed.
+  replay. The wait starts when the snoop takes its place and counts only while the engine is
+  armed.
 - Each answer carries the snoop's QoS. SnpRespData carries the snoop's address bits [5:4] as
   CCID.
+
+The first queued snoop takes a place as soon as one is free. A place frees in the second
+cycle after the port has taken its answer, the first queued snoop moves into it in that
+cycle, and the RXSNP credit for the queue entry that it leaves is given two cycles later.
 
 A snoop is answered from the shadow when its wait expires, and at once while the engine is
 disarmed and still busy. Both shadow banks are searched for its line address (up to 256
 reads in each bank, about 270 mesh cycles for the answer when nothing else reads the
 banks). A slot in state I does not match, so a line that no requester holds is not found.
-
-One search runs at a time, and answers from records go first. Each search takes the next
-eligible place after the one searched last, wrapping, so a held snoop is answered by the
-eighth search that starts after its wait expires or, while the engine is disarmed, after it
-takes its place.
 
 - If a slot holds the line in UD or SD and a dirty buffer line holds its data, the answer is
   SnpRespData I_PD with that line, from the owner recorded with it.
@@ -489,6 +484,11 @@ takes its place.
   data that a buffer line holds leaves with the first answer other than SnpMakeInvalid, so
   the holders left keep the line clean. A dirty line without a buffer line is covered under
   Limits.
+
+One search runs at a time, and answers from records go first. Each search takes the next
+eligible place after the one searched last, wrapping, so a held snoop is answered by the
+eighth search that starts after its wait expires or, while the engine is disarmed, after it
+takes its place.
 
 A home that snoops two holders of one line sends two identical flits, and the engine answers
 one from each holder. When a buffer line holds the line's dirty data, the first answer comes
