@@ -606,12 +606,20 @@ module cre_scoreboard
   assign room_one = !open_all && (open_one < (IDX_W+1)'(7)) && !snoop_waiting;
   assign room_all = !open_all && (open_one == '0) && !snoop_waiting;
 
+  // Count as a pairwise adder tree
+  localparam int LEAVES = 1 << IDX_W;
+  logic [IDX_W:0] partial [1:2*LEAVES-1];
+
   always_comb begin
-    open_one = '0;
-    for (int e = 0; e < N; e++) begin
-      open_one = open_one + (IDX_W+1)'(snoop_open[e] && snoop_one[e]);
+    for (int k = 0; k < LEAVES; k++) begin
+      partial[LEAVES + k] = (k < N) ? (IDX_W+1)'(snoop_open[k] && snoop_one[k]) : '0;
+    end
+    for (int k = LEAVES - 1; k >= 1; k--) begin
+      partial[k] = partial[2*k] + partial[2*k + 1];
     end
   end
+
+  assign open_one = partial[1];
 
   // READY
   logic [N-1:0] ready_d;
