@@ -404,9 +404,8 @@ while the granted requests could fill every place:
   request, or its pre-state is I. It counts as one snoop when its pre-state is UC or UD, and
   as seven when it is SC or SD.
 - Such a request is ready only while the requests that have been granted and have not
-  retired count at most six snoops, or none for a request that counts seven. It also waits
-  while another such request is ready, so two of them are never granted in consecutive
-  cycles.
+  retired count at most six snoops, or none for a request that counts seven. Two of them are
+  never granted in consecutive cycles, so the count always includes the last grant.
 - The request on the slot of the record at the head of the snoop-response queue is never
   held back, because its snoop answers the head record.
 
