@@ -826,8 +826,8 @@ def race():
     for number, line in enumerate(held):
         capture.request(number % 8, line, READCLEAN, latency=20)
 
-    # More requests that each wait for a snoop than the snoop places can take, so all but
-    # eight are held back
+    # More reads that each wait for a snoop than the snoop places can take, so the engine
+    # holds the rest back
     for number, line in enumerate(held):
         capture.request((number + 4) % 8, line, READUNIQUE, latency=40, snoop_delay=200)
 
