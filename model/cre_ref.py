@@ -1085,13 +1085,17 @@ def snoops():
     capture.close_segment(check_err_seq=True)
 
     # Twelve later ReadUniques are ready while the head record's ReadUnique waits behind a slow
-    # read on its line, and each home snoops as soon as its request arrives
+    # read on its line, and each home snoops as soon as its request arrives. An Evict of a
+    # line held UC counts as one snoop but provokes none, and its retire frees room for
+    # several of them in one cycle.
     later = fresh_lines(rng, 12, used)
-    slow_line = fresh_lines(rng, 1, used)[0]
+    slow_line, evict_line = fresh_lines(rng, 2, used)
+    capture.request(2, evict_line, READSHARED, latency=20)
     for number, line in enumerate(later):
         capture.request(number % 8, line, READSHARED, latency=20)
     capture.request(0, slow_line, READSHARED, latency=600)
     capture.request(1, slow_line, READUNIQUE, latency=20)
+    capture.request(2, evict_line, EVICT, latency=150)
     for number, line in enumerate(later):
         capture.request((number + 1) % 8, line, READUNIQUE, latency=20)
     capture.end()
