@@ -1089,7 +1089,9 @@ def snoops():
     # line held UC counts as one snoop but provokes none, and its retire frees room for
     # several of them in one cycle.
     later = fresh_lines(rng, 12, used)
-    slow_line, evict_line = fresh_lines(rng, 2, used)
+    slow_line, evict_line, shared_line = fresh_lines(rng, 3, used)
+    for requester in range(1, 8):
+        capture.request(requester, shared_line, READSHARED, latency=20)
     capture.request(2, evict_line, READSHARED, latency=20)
     for number, line in enumerate(later):
         capture.request(number % 8, line, READSHARED, latency=20)
@@ -1098,6 +1100,9 @@ def snoops():
     capture.request(2, evict_line, EVICT, latency=150)
     for number, line in enumerate(later):
         capture.request((number + 1) % 8, line, READUNIQUE, latency=20)
+
+    # A ReadUnique of a line that seven requesters share counts as seven snoops
+    capture.request(0, shared_line, READUNIQUE, latency=20)
     capture.end()
     capture.close_segment(snp_wait=0xFFFF)
 
