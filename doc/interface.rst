@@ -398,9 +398,25 @@ Release rule
 ~~~~~~~~~~~~
 
 An entry is ready when all older entries on the same slot have retired, the shadow state of
-the slot equals the entry's pre-state, and the replay is not stopped. The oldest ready entry
-is granted, one a cycle. Requests on different slots are granted in whatever order they
-become ready, so their order at the pins is free.
+the slot equals the entry's pre-state, the replay is not stopped, and the snoops that it can
+provoke have room (below). The oldest ready entry is granted, one a cycle. Requests on
+different slots are granted in whatever order they become ready, so their order at the pins
+is free.
+
+The engine holds eight snoops for their records (Snoops), and a snoop for a later record
+must never take the place that the head record's snoop needs. A grant is therefore held back
+while the granted requests could fill every place:
+
+- A request can provoke snoops unless it is ReadNoSnp, WriteNoSnpFull, a copy-back or a drain
+  request, or its pre-state is I. It counts as one snoop when its pre-state is UC or UD, and
+  as seven when it is SC or SD.
+- Such a request is ready only while the requests that have been granted and have not
+  retired count at most six snoops, or none for a request that counts seven. Two of them are
+  never granted in consecutive cycles, so the count always includes the last grant.
+- The request on the slot of the record at the head of the snoop-response queue is never
+  held back, because its snoop answers the head record.
+
+The count assumes that a home snoops only requesters that hold the line.
 
 When an entry retires, the slot's shadow word is written with state = post-state, the
 requester's sharer bit set (cleared when the post-state is I, and for every drain request),
@@ -429,9 +445,9 @@ Bits         Field                 Width   Meaning
 Snoops
 ~~~~~~
 
-Snoops are answered in log order. The engine holds up to eight snoops waiting for their
-records, and a queue of the snoop-response records that the decoder has read, in sequence
-order.
+Snoops are answered in log order. The engine takes up to ten snoops: two in a queue at the
+port, in arrival order, and eight in places where they wait for their records. It also keeps
+a queue of the snoop-response records that the decoder has read, in sequence order.
 
 - A held snoop matches a record when the snoop address bits [47:6] equal the record's line
   and the snoop opcode equals the record's ``snp_opcode``.
@@ -444,18 +460,22 @@ order.
   slot's dirty buffer line, beat 0 with DataID 0 and beat 1 with DataID 2, BE all ones.
 - After answering, the slot's shadow word takes the record's ``post_state``,
   ``post_sharers`` and sequence bits. The line and home fields are kept.
-- A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record is
-  answered from the shadow. ``STATUS.divergence`` is set when the search for it starts,
-  ahead of its answer, and stops the replay. An expired snoop that matches the head
-  record before its search starts is answered from the record and sets no divergence. The
-  wait counts only while the engine is armed.
+- A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record
+  expires and is answered from the shadow. ``STATUS.divergence`` is set when the search for
+  it starts, ahead of its answer, and stops the replay. An expired snoop that matches the
+  head record before its search starts is answered from the record and sets no divergence.
+  The wait starts when the snoop takes its place and counts only while the engine is armed.
 - Each answer carries the snoop's QoS. SnpRespData carries the snoop's address bits [5:4] as
   CCID.
 
+The first queued snoop takes a place as soon as one is free. A place frees in the second
+cycle after the port has taken its answer, the first queued snoop moves into it in that
+cycle, and the RXSNP credit for the queue entry that it leaves is given two cycles later.
+
 A snoop is answered from the shadow when its wait expires, and at once while the engine is
 disarmed and still busy. Both shadow banks are searched for its line address (up to 256
-reads in each bank). A slot in state I does not match, so a line that no requester holds is
-not found.
+reads in each bank, about 270 mesh cycles for the answer when nothing else reads the
+banks). A slot in state I does not match, so a line that no requester holds is not found.
 
 - If a slot holds the line in UD or SD, a dirty buffer line holds its data and the owner
   recorded with that line is a holder in the searched word, the answer is SnpRespData I_PD
@@ -476,6 +496,11 @@ not found.
   buffer line holds leaves once, with the first answer other than SnpMakeInvalid or with a
   CopyBackWrData of the line that reads the buffer first (Collisions), so the holders left
   keep the line clean. A dirty line without a buffer line is covered under Limits.
+
+One search runs at a time, and answers from records go first. Each search takes the next
+eligible place after the one searched last, wrapping, so a held snoop is answered by the
+eighth search that starts after its wait expires or, while the engine is disarmed, after it
+takes its place.
 
 A home that snoops two holders of one line sends two identical flits, and the engine answers
 one from each holder. When a buffer line holds the line's dirty data and its recorded owner is
@@ -509,7 +534,8 @@ dropped only from RUN, so ACTIVATE and DEACTIVATE always run to completion.
   is seen, and falls after the request has fallen and all credits that the engine
   gave have come back, as a flit or as LCrdReturn.
 - In RUN the engine gives up to 15 credits on RXRSP and RXDAT, and on RXSNP only as many as it
-  has free snoop places. A snoop therefore cannot arrive without a place to hold it.
+  has free entries in its snoop queue. A snoop therefore cannot arrive without room to hold
+  it.
 - ``chi_tx*_flitpend`` is high while the transmit link is out of STOP.
 - ``chi_txsactive`` is high while the engine is armed or busy, holds a snoop, or has a flit to
   send.
@@ -572,14 +598,16 @@ The table gives the outcome wherever two requests meet on one address or resourc
        and frees the slot's dirty buffer line, and the answer is SnpResp I without data, from
        ``NODE_BASE`` when the write-back has retired before the search reached the slot.
    * - A snoop when the engine has no free place for one
-     - Cannot happen. The engine gives an RXSNP credit only for a free place, so the mesh
-       holds the snoop until a place frees. Each held snoop is answered within ``SNP_WAIT``
-       cycles, so places always free.
+     - Cannot happen. The engine gives an RXSNP credit only for a free entry of its snoop
+       queue, so the mesh holds the snoop until one frees. Every held snoop leaves its place,
+       from its record or from the shadow within eight searches of its expiry, so places
+       always free. The grants leave a place for the head record's snoop (Release rule).
    * - Two snoops to one line whose records are queued
      - Answered in log order. Two snoops with identical flits (for example one home snooping
        two sharers) match the two records in turn.
    * - Two snoops answered from the shadow
-     - One at a time, in an order that is free. A search starts only after the previous
+     - One at a time, taken in turn by place (Snoops), so their order at the pins is free
+       within that bound. A search starts only after the previous
        answer's shadow write has reached the bank, so it sees that answer. Two identical
        snoops to a line with two holders are therefore answered from different holders.
    * - A snoop answered from the shadow on a line whose drain request is outstanding

@@ -15,6 +15,8 @@ module cre_reconstructor
   output logic                   ev_divergence,
   output logic                   ev_crc_error,
   output logic [SEQ_W-1:0]       ev_seq,
+  output logic                   head_valid,
+  output logic [SLOT_W-1:0]      head_slot,
 
   // SNOOP-RESPONSE RECORDS
   input  logic                   snprec_valid,
@@ -101,6 +103,19 @@ module cre_reconstructor
     for (int i = HOLD - 1; i >= 0; i--) begin
       if (bits[i]) begin
         index = HOLD_W'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // First set bit after the last place searched, wrapping, so every held snoop is searched
+  // within HOLD searches however fast new snoops refill the low places.
+  function automatic logic [HOLD_W-1:0] after(input logic [HOLD-1:0] bits, input logic [HOLD_W-1:0] last);
+    logic [HOLD_W-1:0] index;
+    index = last;
+    for (int step = HOLD; step >= 1; step--) begin
+      if (bits[HOLD_W'(int'(last) + step)]) begin
+        index = HOLD_W'(int'(last) + step);
       end
     end
     return index;
@@ -410,7 +425,7 @@ module cre_reconstructor
       update_sharers_q <= head_q.post_sharers;
       update_seq_q <= head_q.seq;
     end else if (start_shadow || start_expired) begin
-      sel_q <= start_shadow ? lowest(held_valid_q) : lowest(expired_q);
+      sel_q <= start_shadow ? after(held_valid_q, sel_q) : after(expired_q, sel_q);
       record_answer_q <= 1'b0;
     end
 
@@ -508,6 +523,8 @@ module cre_reconstructor
   assign find_line = held_line_q[sel_q];
 
   assign busy = (held_valid_q != '0) || (state_q != IDLE);
+  assign head_valid = head_valid_q;
+  assign head_slot = head_q.slot;
 
   // READ DATA CRC
   logic crc_in_valid;
