@@ -13,10 +13,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M7 straps are sparse because M7 also carries signals. The M8 and M9 mesh carries the
-# supply across the block, and its M9 straps are the block's supply pins.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
+# The M7 straps take about 12% of M7, which also carries signals. With the layers' sheet
+# resistances, an estimate of the mean drop from the M9 pins puts most of it in the M7 straps
+# and the M6 runs between them at a 21.6 um pitch, so M7 and M8 run at 10.8 um: each M7 strap
+# feeds half the width, and the M6 runs between M7 straps and the M7 runs between M8 straps
+# are half as long. M8 carries no signals. The M9 straps are the block's supply pins and keep
+# the 21.6 um pitch.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
