@@ -584,11 +584,15 @@ Sections named below are those of the interface specification.
        and a lost store met during the drain is not reported.
      - disarm (segment 6)
    * - R5
-     - Stated in Release rule and Snoops. The RTL does not write SC. The retire of a drain
-       request writes the state that the drain read, or I for the last holder that the read
-       found, and clears only its own sharer bit. The search never matches a slot in state
-       I. Because the retire writes the state back, an answer from the shadow that takes a
-       dirty line during another holder's Evict is undone in state, which Limits states.
+     - Stated in Release rule and Limits. The retire of a drain request writes the state
+       that the drain read, or I for the last holder that the read found, and clears only its
+       own sharer bit. The search never matches a slot in state I. An answer's shadow write
+       clears its holder in the word as it stands at the write and keeps the state of a
+       retire that has already removed that holder, so a retire that lands first is kept. A
+       retire that lands after the answer's write still puts the dirty state back. If a
+       holder other than the answering one and the Evict's own is left, the drain then writes
+       the line back from it with zero data and sets divergence. With two holders the slot is
+       left dirty without sharers and the drain sends nothing more.
      - text only
    * - R6
      - Fixed in the RTL. An answer from the shadow to SnpMakeInvalid is SnpResp I without

@@ -13,13 +13,14 @@ bars, and every own check of the project, the clock insertion window and the han
 check among them. The known limits are listed at the end, and every figure here names the
 run that measured it.
 
-Release 1.2 is a functional ECO on release 1.1's final database that fixes review findings
-R1, R6 and R14. It keeps the pins, the outline and the place of every cell that it does not
-replace, so a top that has placed the 1.1 views keeps its floorplan. For the home nodes it
-changes the rules in *Dunnart-CRE interface* (Changes in release 1.2): snoop answers from
-the shadow must be matched by TxnID and count, because their source ID names a holder and
-not the snooped node, and the drain now ends after a PCrdGrant pool overflow without a mesh
-reset. Release 1.2 has not yet had its release run, and its views are not yet issued.
+Release 1.2 is a new layout run from the RTL, with the outline, the pins and the macro
+places of release 1.1, so a top that has placed the 1.1 views keeps its floorplan and takes
+new views. Three rules of *Dunnart-CRE interface* matter most to the home nodes. Snoop
+answers from the shadow must be matched by TxnID and count, because their source ID names a
+holder and not the snooped node. The engine takes up to ten snoops, and its RXSNP credits
+count the free entries of its two-entry snoop queue. The drain ends after a PCrdGrant pool
+overflow without a mesh reset. Release 1.2 has not yet had its release run, and its views
+are not yet issued.
 
 Hand-off views
 --------------

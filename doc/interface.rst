@@ -614,8 +614,10 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - The answer removes its holder from the slot, and the drain reads the slot again once
        the request has retired, so it sends nothing more for that holder. A drain read that
        falls between the answer's search and its shadow write takes the word from before the
-       answer, so the drain can still send Evict from the holder that the answer gave up. The
-       home sees that Evict as one that crossed the snoop.
+       answer, so the drain can still send Evict, or WriteBackFull for a dirty line, from the
+       holder that the answer gave up. That WriteBackFull's CopyBackWrData has Resp I and
+       every BE bit low, and it sets ``divergence`` when no buffer line held the data. The
+       home sees the request as one that crossed the snoop.
    * - A PCrdGrant that finds no waiting entry while the pool holds four grants
      - The grant is lost and ``STATUS.capacity_error`` is set. The outcome is given under
        Limits (PCrdGrants ahead of their RetryAcks).
@@ -793,10 +795,12 @@ shadow.
   such an answer comes only from an expired wait, which sets ``divergence``. During the drain
   the lost store is not reported.
 - If a snoop answered from the shadow gives up a dirty line while another holder's Evict of
-  it is outstanding, that Evict's retire writes the dirty state back (see Release rule). If
-  holders are left, the drain then writes the line back from one of them. The write-back
-  carries the buffer line's data if the answer left it (after SnpMakeInvalid), and otherwise
-  zero data, with ``divergence`` set.
+  it is outstanding, and the Evict retires after the answer's shadow write, the retire writes
+  the dirty state back (see Release rule). This is always so when the Comp reaches the engine
+  after the answer. If a third holder is left, the drain then writes the line back from it
+  with Resp I and zero data and sets ``divergence``, although the answer has already carried
+  any buffered data. With two holders the slot is left dirty with no holder, and nothing
+  more is sent.
 
 Two outcomes of the error report need care from software.
 
@@ -949,30 +953,3 @@ may change only while all resets are asserted.
 ``mesh_rst_n`` may be asserted only together with the reset of the mesh stop and of the home
 nodes, because it drops the links mid-transfer. Disarm, not reset, is the way to stop the
 engine alone.
-
-Changes in release 1.2
-----------------------
-
-Release 1.2 changes the RTL in four places:
-
-- The drain reads the slot again after each of its requests has retired, so a holder that
-  has given the line up to a snoop answered from the shadow sends nothing (Disarm and idle).
-- An answer from the shadow to SnpMakeInvalid is SnpResp I without data in every case
-  (Snoops).
-- Once ``CTRL.ARM`` is cleared, a request that waits for a PCrdGrant is dropped, so the drain
-  ends after a pool overflow without a mesh reset (Disarm and idle, Limits).
-- An answer from the shadow to a snoop whose line is not found comes from ``NODE_BASE``.
-  Before, it took the holder from the last word that the search had read (Snoops).
-
-The following rules are now stated without a change in the RTL:
-
-- the state that a drain request's retire writes (Release rule)
-- the search's match rule, the order of the answers to identical snoops, and the list of snoops that the engine answers (Snoops)
-- one search at a time, a drain read against an answer from the shadow, and a PCrdGrant
-  against a full pool (Collisions)
-- which holder writes a dirty line back, when the drain's ``divergence`` is set, and that a
-  stop never holds the drain (Disarm and idle, Errors)
-- ``STATUS.draining`` (Registers)
-- data that the engine does not hold, the cycle of the stop, node IDs in answers from the
-  shadow, write-backs from SC holders, dirty lines without a buffer line, lost stores and
-  ``ERR_SEQ`` 0 (Limits)

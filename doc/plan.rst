@@ -643,9 +643,13 @@ is checked for setup at SS at the end.
 Power grid and IR drop
 ----------------------
 
-The grid uses M1 rails doubled on M2, M5 and M6 straps at a 5.4 um pitch, sparse M7 straps
-and an M8 and M9 mesh at a 21.6 um pitch, with the block's supply pins on M9. Over the
-macros, M5 straps at a 2.16 um pitch cross the macros' M4 supply pins. Static IR drop is analysed at TT with 1.5 mW for
+The grid uses M1 rails doubled on M2, M5 and M6 straps at a 5.4 um pitch, M7 and M8 straps
+at a 10.8 um pitch and M9 straps at a 21.6 um pitch, which are the block's supply pins. Over
+the macros, M5 straps at a 2.16 um pitch cross the macros' M4 supply pins. Release 1.1 had
+its M7 and M8 straps at 21.6 um and dropped 2.59% on VDD from the M9 pins. From the kit's
+sheet resistances, most of the mean drop then lay in the M7 straps and in the M6 and M8 runs
+between straps, and halving the M7 and M8 pitch cuts that part to about a third. The M7
+straps take about 12% of the M7 tracks. Static IR drop is analysed at TT with 1.5 mW for
 each single-port macro (fakeram_256x64, fakeram7_64x256) and 2 mW for each two-port macro
 (fakeregfile_64x64, fakeregfile_32x46), 16 mW in all.
 
@@ -1041,68 +1045,16 @@ Flow changes after the freeze leave the RTL as it is but change the netlist:
   77,822 (16,908 um2) before, and run pass-4's die at 53% is 167.202 x 217.354 um
   (36,342 um2).
 
-Release 1.2 ECO
----------------
+Release 1.2
+-----------
 
-Release 1.2 fixes findings R1 and R14 of *Dunnart-CRE design review*, with R6 and the
-source ID of an answer to a line that the shadow does not hold, as an ECO on the final
-database of release 1.1. The placement, the clock tree and the closure of the release are
-kept, so an integrator who has placed the 1.1 views sees a change of function only. The
-frozen RTL and scripts stay as they are, and make rebuilds the released database before the
-ECO starts.
+Release 1.2 is a new layout run of the whole block from its RTL, with the changes to the
+drain, the snoop places and the answers from the shadow that *Dunnart-CRE interface*
+describes. The outline, the pins and the macro places are those of release 1.1, so a top
+that has placed the 1.1 views keeps its floorplan, but the cells, the clock tree and the
+routing are new, and the top takes the new views.
 
-- ``eco/rtl.patch`` holds the RTL change and ``eco/bench.patch`` the bench and reference
-  model change. make applies both to a copy of the project in ``build/eco/src``, and the copy
-  is synthesized by the release's own script.
-- ``tools/eco_netlist.py`` compares the release's synthesized netlist with the copy's, root by
-  root (register inputs, clock gate enables, macro inputs, outputs). Two roots are equal when
-  their cones have the same structure, or when 1,024 random patterns and then a Yosys proof
-  say so, because ABC restructures cones in units that the patch does not touch. A root that
-  differs gets the copy's cone as new cells. The cone's leaves are the database's register
-  outputs, ports and macro pins, and the database nets that are proved equal to a net of the
-  cone.
-- ``flow/eco_patch.tcl`` applies that plan to the released database. It sweeps the cells that
-  no longer drive anything, places the new cells near their fan-in and fan-out with every
-  other cell locked, clocks and stitches any new register into its own domain's tree and
-  chain, repairs the new nets, and routes again only the nets whose pins changed or moved.
-- The release's swap sessions (clock, then hold for each mode, then the setup check) and the
-  finish stage then run on the patched database, and the hand-off views and the own checks
-  are taken from it.
-
-The patch changes the next state of 70 registers: the drain's state register and flush pulse, the
-reconstructor's answer registers (``requester_q``, ``resp_q[2]``, ``want_data_q``) and every
-entry's ``valid_q`` and ``done_q`` in the scoreboard. It adds no register and changes no
-clock gate. The plan copies 1,217 cells, because ABC maps the new cones afresh (35 to 50 cells
-for each ``done_q``), where a hand patch would need a few gates an entry.
-
-``signoff/dunnart_cre_eco.toml`` judges the result with the release's limits. Its
-``[frozen]`` table starts from the release's final database and keeps the pins, the outline
-and the place of every start cell. The cells that the ECO removes are listed under except
-(the swept cones, and the fill that is redrawn where new cells go). Its goals bound the size
-of the change:
-
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
-
-   * - Figure
-     - Bound
-     - Reason
-   * - ``cells_added``
-     - 1,300
-     - the plan's 1,217 cells and up to 83 buffers for slew and hold on the new nets
-   * - ``cells_removed``
-     - 250
-     - the 229 cells that the patch session sweeps from the plan, and a few more if repair
-       replaces a buffer
-   * - ``nets_rerouted``
-     - 3,000
-     - the 2,732 nets that the patch gives to the router (1,217 new, 1,515 whose pins
-       changed), and room for nets that lose their wire after a DRT-1231 stop
-
-The figures come from the patch session on the release's database with this plan, before
-any route. A patch that spreads further than planned, or a flow that moves or rebuilds more
-than it should, then fails a goal instead of passing unseen. Fill is redrawn around the new
-cells and is not counted by the frozen check. Release 1.1 placed 99,277 cells (signoff
-figure placed_cells), so the bounds allow a change of under 1.4% of the block.
+Release 1.2 was first tried as a functional ECO on release 1.1's final database. Its
+detailed route did not converge (runs/eco_1_2_dev.rst). The patches, scripts and sign-off
+configuration of that ECO are kept in ``eco/release_1_2``, outside the build and CI, and run
+as they stand at commit 445b61e.

@@ -27,19 +27,21 @@ shares, which keep every outline and route. The mesh domain now reads 316.0 to 3
 which the model writer had counted twice, and now match the block within the model check's
 bounds at SS, TT and FF.
 
-Release 1.2, in progress, fixes review findings R1 and R14 (and R6) as a functional ECO on
-release 1.1's final database, so that its placement, clock tree and closure are kept. The
-RTL and bench changes are patches in eco/ that make applies to a copy in build/eco/src, and
-the ECO has its own sign-off configuration, `signoff/dunnart_cre_eco.toml`, with the same
-limits, a `[frozen]` table and goals on the size of the change (doc/plan.rst, Release 1.2
-ECO). The patched design's bench, coverage and control mutants pass, but its own bench
-catches 25 of the 30 mutants drawn over all modules, one short of the release bar, because
-the re-read that fixes R1 leaves an enable that nothing can observe (pending row
-`dunnart_cre_eco:mutants:all`). Release 1.2 is not signed off: its ECO has run in
-development only, and the release run is still to come (`eco-release-1-2`). The interface
-specification already describes the patched design and lists the change.
+Release 1.2, in progress, is a new layout run of the whole block from its RTL. It mends
+seven faults of the drain and snoop logic that show at the ports (dirty data
+carried by both a snoop answer and a write-back, snoops from the shadow that wait without
+bound, a head record's snoop left without a place, answers that undo a retire or pass stale
+data, an idle responder that never acts, and a control word after a data record taken
+without a sequence error), times `scan_en` from its pin in shift and capture, and doubles
+the M7 and M8 straps of the grid to bring the block's static drop within its 2% share. The
+outline, the pins and the macro places are release 1.1's. Release 1.2 is not signed off:
+its development run and the release run are still to come (`release-1-2`). The interface
+specification describes the release 1.2 design. An earlier attempt at release 1.2 as a
+functional ECO on release 1.1's final database did not converge in detailed route
+(runs/eco_1_2_dev.rst). Its patches, scripts and sign-off configuration are kept in
+eco/release_1_2, outside the build and CI, and run at commit 445b61e.
 
-The pending list (`signoff/pending`) also holds the two outcomes of the review that stay as
+The pending list (`signoff/pending`) also holds the three outcomes of the review that stay as
 limits, the ECO's known limits and the testbench's known limits. Release 1.0 was commit
 2d9eaad (runs/release_1_0.rst).
 
@@ -85,8 +87,8 @@ is ASAP7 SS.
 | checks/ | the project's own checks: gate-level scan shift and controller simulations, four-state reset, idle power, Vt and gating shares, clock tree |
 | constraints/ | SDC for the func, shift and capture modes, and the flow's SDC |
 | flow/ | flow settings and Tcl: synthesis, scan, floorplan, macros, pins, power grid, clock tree, routing, hand-off views |
-| signoff/ | sign-off configurations (release and ECO, with their common part), locked limits and the pending list |
-| eco/ | release 1.2's RTL patch and bench patch, applied by make to a copy |
+| signoff/ | sign-off configuration with its common part, locked limits and the pending list |
+| eco/ | the functional ECO first tried for release 1.2, which runs at commit 445b61e |
 | doc/ | specification (plan.rst), interface, design review, integration notes, controller simulation and idle-power report |
 | runs/ | run table and records |
 
@@ -103,15 +105,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/dunnart_cre.toml --only lock,design,bench,mutants,coverage`, then
-`signoff run signoff/dunnart_cre_eco.toml --only lock,design,bench` on the patched copy, beside
+It runs `signoff run signoff/dunnart_cre.toml --only lock,design,bench,mutants,coverage` beside
 the flow through detailed placement (failing on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), then the floorplan and scan
 check, `signoff run --early` on the placed database, and the shift hold checks (RTL
 assertions and the scan enables of the placed database). On a clean clone of commit 5595eb4
 with an empty HOME, `.ci/run` passed in 1,230 s, with an eight-thread detailed route running
 on the same machine; the bench part took about five minutes and the flow part the rest. That
-is just over the 20 minutes that CI aims at. CI passed on commit 63373f6 in 1,234 s. The patched copy's bench, added for release 1.2, took 42 s as `make eco_bench` from a clean clone on this machine (lock, design and bench) and has not yet been timed inside CI.
+is just over the 20 minutes that CI aims at. CI passed on commit 63373f6 in 1,234 s.
 
 Outside CI:
 
@@ -120,9 +121,7 @@ Outside CI:
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stage by stage; a stage is rebuilt when the content of its inputs changes. The router stops after eight iterations (`ROUTE_END_ITERATION`) |
 | `make eco` | on the routed database, by threshold-voltage swaps that keep every outline: the mesh trunk moved into its insertion window at SS, then hold repair in each mode's constraints at FF, then a setup check of each mode at SS (flow/eco.tcl); `ECO=0` passes the routed database on unchanged |
 | `make views` | GDS, abstract LEF, netlist, a SPEF and a Liberty model per corner, the mode constraints as standalone SDC and the scan chains, in build/views, each model checked against the block's own timing |
-| `make signoff` | the release's flow to GDS, then `signoff run signoff/dunnart_cre.toml $(SIGNOFF_ARGS)` beside the functional ECO's flow, then `signoff run signoff/dunnart_cre_eco.toml` beside the views and every own check below on the ECO's database; it fails when any of them fails, when either ECO left a miss or when global route left a pin over the slew margin. A release passes `SIGNOFF_ARGS=--release` |
-| `make eco_src`, `eco_synth`, `eco_plan`, `eco_layout`, `eco_swaps`, `eco_finish` | release 1.2's functional ECO stage by stage, in build/eco: the patched copy, its synthesis, the plan of changed cones (tools/eco_netlist.py), the patch and route sessions on the release's final database (flow/eco_patch.tcl, flow/eco_route.tcl), the release's swap sessions and the finish stage |
-| `make eco_bench`, `eco_views`, `eco_checks`, `eco_except` | the patched design's bench (CI runs it after the release's), the views and the own checks on the ECO's database, and the list of swept cells that `[frozen]` excepts |
+| `make signoff` | the flow to GDS, then `signoff run signoff/dunnart_cre.toml $(SIGNOFF_ARGS)` beside the views and every own check below; it fails when any of them fails, when the ECO left a miss or when global route left a pin over the slew margin. A release passes `SIGNOFF_ARGS=--release` |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make scan-shift`, `scan-shift-broken` | shift through all 16 chains of the final netlist, and the same on a broken chain, which must fail |
 | `make occ-netlist`, `occ-netlist-broken` | capture pulses of both clock controllers on the final netlist |
