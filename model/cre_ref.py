@@ -854,6 +854,19 @@ def idle():
     capture.triggered_snoop(lines[3], SNPSHARED)
     capture.end()
     capture.close_segment(snp_wait=100, status_mask=ST_ARMED | ERROR_BITS)
+
+    # A retried read whose PCrdGrant is the last response before the drain and the idle gap
+    line = fresh_lines(rng, 1, used)[0] & ~3
+    capture.request(2, line, READONCE, latency=20, retry=True, pcrd_type=1, gap=12)
+    capture.end()
+    capture.close_segment()
+
+    # Armed while the mesh takes the receive link down and returns its credits. Reads of the
+    # same requester to the same home are retried, and each must wait for its own PCrdGrant.
+    for line in fresh_lines(rng, 4, used):
+        capture.request(2, line & ~3, READONCE, latency=20, retry=True, pcrd_type=1, gap=60)
+    capture.end()
+    capture.close_segment()
     return capture
 
 

@@ -149,6 +149,11 @@ module cre_tb_mesh
   int starved [0:2];                          // cycles with credits withheld and none left
   int ack_delay;
   logic pend_last [0:2];
+  logic rx_drop;                              // take the receive links down once, then up again
+  int rx_return_first;                        // cycles of the first and last LCrdReturn on RXRSP
+  int rx_return_last;
+  logic tx_request_last;
+  int tx_request_cycle;                       // cycle in which txlinkactivereq was last seen rising
 
   // OUTBOUND QUEUES
   typedef struct packed {
@@ -321,6 +326,12 @@ module cre_tb_mesh
     home_filter = segments[number].flags[G_HOME_FILTER];
     filter_held.delete();
     filter_snoops.delete();
+  endtask
+
+  task automatic drop_rx_link();
+    rx_drop = 1'b1;
+    rx_return_first = -1;
+    rx_return_last = -1;
   endtask
 
   function automatic int segment_left();
@@ -1397,6 +1408,17 @@ module cre_tb_mesh
                            output logic [DAT_FLIT_W-1:0] flit);
     valid = 1'b0;
     flit = '0;
+
+    // A link going down gives back every credit it holds, one a cycle on each channel
+    if (!rxlinkactivereq && rxlinkactiveack && rx_credits[channel] != 0) begin
+      rx_credits[channel]--;
+      valid = 1'b1;
+      if (channel == 0) begin
+        if (rx_return_first < 0) rx_return_first = cycle;
+        rx_return_last = cycle;
+      end
+      return;
+    end
     if (!(rxlinkactivereq && rxlinkactiveack) || rx_credits[channel] == 0) begin
       return;
     end
@@ -1459,6 +1481,11 @@ module cre_tb_mesh
     rxlinkactivereq = 1'b0;
     rxsactive = 1'b0;
     ack_delay = 0;
+    rx_drop = 1'b0;
+    rx_return_first = -1;
+    rx_return_last = -1;
+    tx_request_last = 1'b0;
+    tx_request_cycle = -1;
   endtask
 
   initial begin
@@ -1504,6 +1531,8 @@ module cre_tb_mesh
     end else begin
 
       // Transmit links of the engine: this side acknowledges and gives credits
+      if (txlinkactivereq && !tx_request_last) tx_request_cycle = cycle;
+      tx_request_last = txlinkactivereq;
       if (txlinkactivereq && !txlinkactiveack) begin
         ack_delay++;
         if (ack_delay >= 2) begin
@@ -1567,8 +1596,14 @@ module cre_tb_mesh
         end
       end
 
-      // Receive links of the engine: this side asks for them from the first cycle after reset
-      rxlinkactivereq = 1'b1;
+      // Receive links of the engine: this side asks for them from the first cycle after reset.
+      // Taken down, they are asked for again once the acknowledge has fallen.
+      if (rx_drop && rxlinkactivereq && rxlinkactiveack) begin
+        rxlinkactivereq = 1'b0;
+      end else if (!rxlinkactivereq && !rxlinkactiveack) begin
+        rxlinkactivereq = 1'b1;
+        rx_drop = 1'b0;
+      end
       if (rxrsp_lcrdv) rx_credit(0);
       if (rxdat_lcrdv) rx_credit(1);
       if (rxsnp_lcrdv) rx_credit(2);

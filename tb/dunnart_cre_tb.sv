@@ -665,6 +665,10 @@ module dunnart_cre_tb;
   // within its bound, counted from the snoop or from the release of withheld TXRSP credits.
   localparam int IDLE_ANSWER_CYCLES = 16;
 
+  // The receive link is taken down this many mesh cycles after the CTRL write starts, so that
+  // its fifteen LCrdReturn flits on RXRSP span the cycle in which ARM reaches the mesh domain.
+  localparam int ARM_LINK_DROP_CYCLES = 8;
+
   task automatic answer_idle(input int number, input int gap, input logic hold_credits);
     int first;
     logic [31:0] data;
@@ -736,6 +740,35 @@ module dunnart_cre_tb;
     end
     if (!u_mesh.snp_answered[first]) fail("snoop held at arming never answered");
     check_registers(3);
+    stop_stream();
+    disarm_and_drain(3);
+    reg_write(REG_ERR_CLEAR, 32'h1);
+
+    // The PCrdGrant of a retried read is the last response before the idle gap
+    replay(4, 5000);
+    disarm_and_drain(4);
+    u_mesh.check_drained();
+
+    // Armed while the mesh takes the receive link down. The response flit register sits behind
+    // the main gate and still holds that PCrdGrant, so the LCrdReturn flits that arrive while
+    // the gate opens must not pass it on as a second grant.
+    u_mesh.start_segment(5);
+    fork
+      begin
+        mesh_cycles(ARM_LINK_DROP_CYCLES);
+        u_mesh.drop_rx_link();
+      end
+    join_none
+    configure(5);
+    start_stream(5);
+    wait_segment(5000);
+    check_registers(5);
+    u_mesh.check_segment(1'b0);
+    if (u_mesh.rx_return_first < 0 || u_mesh.rx_return_first >= u_mesh.tx_request_cycle ||
+        u_mesh.rx_return_last < u_mesh.tx_request_cycle - 1) begin
+      fail($sformatf("LCrdReturn on RXRSP in cycles %0d to %0d, not in cycle %0d before the transmit link request",
+                     u_mesh.rx_return_first, u_mesh.rx_return_last, u_mesh.tx_request_cycle - 1));
+    end
     stop_stream();
   endtask
 
