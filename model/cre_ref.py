@@ -95,6 +95,7 @@ G_INCOMPLETE = 1 << 2
 G_LOG_ORDER = 1 << 3
 G_DRAIN_DIVERGENCE = 1 << 4
 G_HOME_FILTER = 1 << 5
+G_MESH_RESET = 1 << 6
 
 # STATUS bits
 ST_ARMED = 1 << 0
@@ -790,6 +791,8 @@ def replay(capture):
             flags |= G_DRAIN_DIVERGENCE
         if options.get("home_filter", False):
             flags |= G_HOME_FILTER
+        if options.get("mesh_reset", False):
+            flags |= G_MESH_RESET
         segments.append(dict(
             kind=EXP_KIND_SEG, segment=segment["segment"], log_start=segment["start"],
             log_end=segment["end"], node_base=node_base,
@@ -1109,7 +1112,8 @@ def errors():
 
     # A data record followed by a NOP, by a skipped code or by END, and then by its own
     # WriteNoSnpFull. The replay stops at the control word, so neither the write nor anything
-    # after it is sent, and END does not count.
+    # after it is sent, and END does not count. The mesh is reset after each case, because an
+    # engine that replays the write waits for it in the drain and would stall the next case.
     for code in (CTRL_NOP, 0x9, CTRL_END):
         for number, line in enumerate(fresh_lines(rng, 4, used)):
             capture.request(number, line, READCLEAN, latency=20)
@@ -1118,7 +1122,7 @@ def errors():
         for number, line in enumerate(fresh_lines(rng, 4, used)):
             capture.request(number + 2, line, READSHARED, latency=20)
         capture.end()
-        capture.close_segment(check_err_seq=True)
+        capture.close_segment(check_err_seq=True, mesh_reset=True)
 
     # A logged WriteBackFull of buffered dirty data crossed by a snoop without a record, which
     # expires and is answered from the shadow while the write-back is outstanding
@@ -1185,6 +1189,30 @@ def snoops():
     capture.triggered_snoop(next(filler), SNPSHARED)
     capture.close_segment(check_err_seq=True)
 
+    head_wait_segment(capture, rng, used, 0xFFFF)
+
+    # Snoops that match no record, four kept in flight, answered from the shadow while the
+    # engine is disarmed and then as each wait expires
+    capture.end()
+    for line in fresh_lines(rng, STREAM_SNOOPS, used):
+        capture.triggered_snoop(line, SNPSHARED, drain=True)
+    capture.close_segment(snp_wait=0xFFFF, disarm_at_end=True,
+                          status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS)
+    capture.end()
+    for line in fresh_lines(rng, STREAM_SNOOPS, used):
+        capture.triggered_snoop(line, SNPSHARED)
+    capture.close_segment(snp_wait=20, check_err_seq=True)
+
+    # The same wait with SNP_WAIT short enough that a held snoop expires within the run
+    # unless the head record's snoop finds a place, and ERR_SEQ must stay 0
+    head_wait_segment(capture, rng, used, HEAD_SNP_WAIT)
+    return capture
+
+
+HEAD_SNP_WAIT = 4000
+
+
+def head_wait_segment(capture, rng, used, snp_wait):
     # Twelve later ReadUniques are ready while the head record's ReadUnique waits behind a slow
     # read on its line, and each home snoops as soon as its request arrives. An Evict of a
     # line held UC counts as one snoop but provokes none, and its retire frees room for
@@ -1205,20 +1233,7 @@ def snoops():
     # A ReadUnique of a line that seven requesters share counts as seven snoops
     capture.request(0, shared_line, READUNIQUE, latency=20)
     capture.end()
-    capture.close_segment(snp_wait=0xFFFF)
-
-    # Snoops that match no record, four kept in flight, answered from the shadow while the
-    # engine is disarmed and then as each wait expires
-    capture.end()
-    for line in fresh_lines(rng, STREAM_SNOOPS, used):
-        capture.triggered_snoop(line, SNPSHARED, drain=True)
-    capture.close_segment(snp_wait=0xFFFF, disarm_at_end=True,
-                          status_mask=ST_ARMED | ST_BUSY | ST_DRAINING | ERROR_BITS)
-    capture.end()
-    for line in fresh_lines(rng, STREAM_SNOOPS, used):
-        capture.triggered_snoop(line, SNPSHARED)
-    capture.close_segment(snp_wait=20, check_err_seq=True)
-    return capture
+    capture.close_segment(snp_wait=snp_wait, check_err_seq=True)
 
 
 def disarm():

@@ -802,6 +802,7 @@ module cre_tb_mesh
     logic [41:0] line;
     logic [2:0] requester;
     logic [6:0] offset;
+    logic held;
     int d;
     int j;
 
@@ -836,23 +837,26 @@ module cre_tb_mesh
       shadow_answered.delete({line, requester});
       holder[{line, requester}] = ST_SC;
     end
-    if (!holder.exists({line, requester})) begin
+
+    // A request from a node that does not hold the line is reported and then completed as a
+    // home would, so that the drain goes on and the later lines are still judged
+    held = holder.exists({line, requester});
+    if (!held) begin
       fail($sformatf("drain %s on line %h by requester %0d, which does not hold it",
                      flit.opcode == REQ_EVICT ? "Evict" : "WriteBackFull", line, requester));
-      return;
     end
 
     // After an answer from the shadow has taken a dirty line that the engine never held, the
     // holders left send Evict, and the store is lost without a report
-    if (flit.opcode == REQ_EVICT && holder[{line, requester}] inside {ST_UD, ST_SD} &&
+    if (held && flit.opcode == REQ_EVICT && holder[{line, requester}] inside {ST_UD, ST_SD} &&
         unlogged_store.exists(line) && !dirty.exists(line) && shadow_taken.exists(line)) begin
       unlogged_store.delete(line);
       holder[{line, requester}] = ST_SC;
     end
-    if (flit.opcode == REQ_EVICT && !(holder[{line, requester}] inside {ST_UC, ST_SC})) begin
+    if (held && flit.opcode == REQ_EVICT && !(holder[{line, requester}] inside {ST_UC, ST_SC})) begin
       fail($sformatf("Evict of dirty line %h by requester %0d", line, requester));
     end
-    if (flit.opcode == REQ_WRITEBACKFULL && !(holder[{line, requester}] inside {ST_UD, ST_SD})) begin
+    if (held && flit.opcode == REQ_WRITEBACKFULL && !(holder[{line, requester}] inside {ST_UD, ST_SD})) begin
       fail($sformatf("WriteBackFull of clean line %h by requester %0d", line, requester));
     end
     for (int other = 0; other < drain_total; other++) begin
@@ -890,7 +894,10 @@ module cre_tb_mesh
     drain_beats[d] = '0;
     drain_txn[d] = flit.txn_id;
     drain_home[d] = flit.tgt_id;
-    drain_state[d] = holder[{line, requester}];
+    drain_state[d] = ST_I;
+    if (held) begin
+      drain_state[d] = holder[{line, requester}];
+    end
     drain_data_in[d] = '0;
     // An if keeps a read of a missing key from adding it, which a wide ?: does in Verilator
     drain_expect[d] = line_memory(line);

@@ -115,6 +115,7 @@ package cre_tb_pkg;
   localparam int G_LOG_ORDER = 3;
   localparam int G_DRAIN_DIVERGENCE = 4;
   localparam int G_HOME_FILTER = 5;
+  localparam int G_MESH_RESET = 6;
 
   // REGISTER MAP
   localparam logic [11:0] REG_CTRL = 12'h000;

@@ -819,6 +819,13 @@ module dunnart_cre_tb;
     power_up();
     for (int number = 0; number < u_mesh.segment_total; number++) begin
       replay_and_drain(number);
+
+      // The wait covers the shadow clear and the APB accesses refused after the release
+      if (u_mesh.segments[number].flags[G_MESH_RESET]) begin
+        reset_mesh_for(100.0);
+        wait_link(400);
+        mesh_cycles(300);
+      end
     end
   endtask
 
@@ -865,6 +872,15 @@ module dunnart_cre_tb;
     check_registers(3);
     u_mesh.check_segment(1'b0);
     stop_stream();
+    disarm_and_drain(3);
+    reg_write(REG_ERR_CLEAR, 32'h1);
+
+    // Snoops of later records fill the places again, now with an SNP_WAIT that runs out
+    // within the segment's limit if the head record's snoop finds no place
+    replay(4, 20000);
+    stop_stream();
+    disarm_and_drain(4);
+    u_mesh.check_drained();
   endtask
 
   // Keeps four snoops of the segment in flight and sends the next as soon as one is answered.
