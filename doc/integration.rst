@@ -196,9 +196,12 @@ the hierarchy add, so the limit is shared:
   macro.
 - The parent's grid must deliver the supply to the M9 pins within 1% per rail (7 mV).
 
-Run release-1.0's flow report gives 1.12% on VDD and 1.07% on VSS from the M9 pins, within
-the block's 2%. The sign-off run, which feeds the grid from the bump sources of its
-configuration rather than from every M9 pin, gives 2.59% and 2.48% against the whole 3%.
+The sign-off IR check feeds each supply net over the M9 pins, so its figure is the block's
+share. In run release-1.2-dev it gives 1.63% on VDD and 1.62% on VSS at 77.2 mW (the
+workload's activity at TT, with the macro powers above), within the block's 2%. Release 1.1,
+whose M7 and M8 straps are at twice that pitch, drops 2.59% on VDD and 2.48% on VSS by the
+same check (run release-1.1), over its share, so with the parent at 1% its cells see up to
+3.6%.
 
 Timing model
 ------------
@@ -344,15 +347,21 @@ integration:
 - ``eco-routing``: the release's last hold misses are mended by threshold-voltage swaps
   only. The functional ECO's route session routes new cells, but the swap stage does not
   use it.
-- ``review-drain-snoop``: two outcomes of the drain and snoop review stay as limits. One
-  concerns integration: in release 1.2 a drain request whose PCrdGrant is lost to a full
-  pool still leaves the drain waiting until a mesh reset, which is allowed only together
-  with the mesh stop and home nodes. In release 1.1 any lost PCrdGrant does so.
-- ``eco-release-1-2`` and ``dunnart_cre_eco:mutants:all``: release 1.2 is not yet signed
-  off, and its bench misses the mutant bar by one mutant that no port shows.
+- ``review-drain-snoop``: three outcomes of the drain and snoop review stay as limits. In
+  release 1.2 a drain request whose PCrdGrant is lost to a full pool still leaves the drain
+  waiting until a mesh reset, which is allowed only together with the mesh stop and home
+  nodes. In release 1.1 any lost PCrdGrant does so. The other two let the drain send a
+  WriteBackFull with Resp I and no valid byte for a line that a snoop answered from the
+  shadow has already taken, which the home nodes must accept.
+- ``release-1-2``, ``dunnart_cre:slack:setup/*/SS`` and ``dunnart_cre:electrical:slew/*``:
+  release 1.2 is not yet signed off. Its development run misses setup at three write-data
+  pins of a write-data macro by up to 31.8 ps at SS, and one net's loads reach 352 ps of
+  slew, so its views are not issued.
+- ``release-mutant-bar``: the bench misses the release's mutant bar by one mutant that no
+  port shows.
 - ``shift-hold-false-paths``: the crossings' hold checks are cut in shift because
-  ``scan_en`` holds every SE pin high there. ``scan_en`` itself is timed against the first
-  and last shift edges, so far only on a placed database.
-- ``bench-identical-snoops``, ``bench-capacity-count``, ``bench-record-queue``,
+  ``scan_en`` holds every SE pin high there. ``scan_en`` itself is timed from its pin in
+  shift and capture, with 4.0 ns on ``scan_clk``.
+- ``bench-identical-snoops``, ``bench-capacity-count``,
   ``bench-open-limits``, ``bench-test-mode`` and ``bench-mutant-survivors`` are limits of the
   testbench and change nothing at the pins.

@@ -657,8 +657,10 @@ The specification's limit is 3% of the supply on each rail. Drops at different l
 hierarchy add, so the limit is split between this block and the grid of its parent. The
 block is flat and has no inner level to share with. We budget 2% per rail (14 mV at 0.7 V)
 for the block's grid, measured from its M9 pins, and leave 1% per rail (7 mV) for the
-parent's grid down to those pins. Sign-off checks the block against 3%, so the 2% is a
-design target of ours and the integrator's 1% is stated in *Dunnart-CRE integration notes*.
+parent's grid down to those pins. Sign-off feeds each net over the M9 pins and checks the
+block against 3%, so its figure is the block's share, the 2% is a design target of ours and
+the integrator's 1% is stated in *Dunnart-CRE integration notes*. Run release-1.2-dev gives
+1.63% on VDD and 1.62% on VSS.
 
 Idle power and clock gating
 ---------------------------
