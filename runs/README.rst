@@ -151,6 +151,19 @@ global placer's density overflow until global routing gives its own.
      - n/a
      - `eco_1_2_dev.rst`_
 
+   * - release-1.2-dev
+     - GDS from make finish on 2175d31 (new RTL, scan_en constraints, M7 and M8 at 10.8 um),
+       then signoff run: fails slack, electrical and record
+     - -31.8 (signoff, func and capture at SS)
+     - -80.6
+     - +4.94 (FF)
+     - 0
+     - 0 (router and signoff's drc)
+     - 21,812 (final, 16,257 cells and 5,555 macros)
+     - `release_1_2_dev.rst`_
+
+
+.. _release_1_2_dev.rst: release_1_2_dev.rst
 .. _eco_1_2_dev.rst: eco_1_2_dev.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _release_1_1.rst: release_1_1.rst

@@ -17,7 +17,11 @@ The run ended with `make signoff` passing: the `signoff` command gave `SIGNOFF P
 release bars (29 checks pass, `lock` among them, and five are not applicable: frozen, antenna,
 rebuilt, levels, faults), and every own check and the hand-off views passed. The block is
 therefore signed off at every target of the specification that the project measures, with the
-limits and open review findings listed below.
+limits and open review findings listed below, and two weaknesses. Its static drop from the M9
+pins, 2.59% on VDD and 2.48% on VSS, is over the block's 2% share of the specification's 3%,
+so release 1.1 meets the 3% only where the parent's grid drops at most 0.41% on VDD and 0.52%
+on VSS. Its constraints held `scan_en` constant in every sign-off mode, so the 4.0 ns budget
+of that pin was never timed.
 
 Release 1.1 measures clock insertion from the clock pin without the OCV derates, as the
 specification's target reads (doc/plan.rst, Clock tree), and its ECO stage brings the mesh
@@ -28,14 +32,20 @@ which the model writer had counted twice, and now match the block within the mod
 bounds at SS, TT and FF.
 
 Release 1.2, in progress, is a new layout run of the whole block from its RTL. It mends
-seven faults of the drain and snoop logic that show at the ports (dirty data
-carried by both a snoop answer and a write-back, snoops from the shadow that wait without
-bound, a head record's snoop left without a place, answers that undo a retire or pass stale
-data, an idle responder that never acts, and a control word after a data record taken
-without a sequence error), times `scan_en` from its pin in shift and capture, and doubles
-the M7 and M8 straps of the grid to bring the block's static drop within its 2% share. The
-outline, the pins and the macro places are release 1.1's. Release 1.2 is not signed off:
-its development run and the release run are still to come (`release-1-2`). The interface
+seven faults of the drain and snoop logic that show at the ports (dirty data carried by both
+a snoop answer and a write-back, snoops from the shadow that wait without bound, a head
+record's snoop left without a place, answers that undo a retire or pass stale data, an idle
+responder that never acts, and a control word after a data record taken without a sequence
+error), times `scan_en` from its pin in shift and capture, and doubles the M7 and M8 straps
+of the grid to bring the block's static drop within its 2% share. The outline, the pins and
+the macro places are release 1.1's. Each fault's bench segments fail with that fault's mend
+taken out of the RTL (runs/release_1_2_faults.rst).
+
+Release 1.2 is not signed off. Its development run, release-1.2-dev (runs/release_1_2_dev.rst),
+reached GDS with no router violation, but the sign-off run on it fails `slack` and
+`electrical`: three write-data pins of the write-data buffer's first macro miss setup at SS
+by up to 31.8 ps (func and capture), and one net's 14 loads reach 352 ps of slew against
+320 ps. Both need a further layout or ECO round (`release-1-2`). The interface
 specification describes the release 1.2 design. An earlier attempt at release 1.2 as a
 functional ECO on release 1.1's final database did not converge in detailed route
 (runs/eco_1_2_dev.rst). Its patches, scripts and sign-off configuration are kept in
@@ -71,9 +81,37 @@ is ASAP7 SS.
 | clock and signal slew | 60 ps clock, 320 ps signal | no pin over either limit | release-1.1 signoff | met |
 | crossings | every crossing by its scheme | 12 of 12 | release-1.1 signoff | met |
 | routing | signals M2 to M7, M8 and M9 for power | 0 router violations after 7 iterations | release-1.1 | met |
-| static IR drop | within 3% per rail | 2.59% VDD, 2.48% VSS | release-1.1 signoff | met |
+| static IR drop | within 3% per rail, shared with the parent: the block's 2% from its M9 pins | 2.59% VDD, 2.48% VSS from the M9 pins, over the block's 2%, so up to 3.6% at the cells with the parent at 1% | release-1.1 signoff | missed the block's share |
 | DRC, LVS | clean | no marker in the 75 of 374 windows run; LVS 7 of 7 | release-1.1 signoff | met in the windows run |
 | hand-off views | models within 3 ps (setup, hold) and 15 ps (clock to output) of the block | setup and hold within 0.01 ps; latest clock to output within 7.2 ps (SS), 8.3 (TT) and 9.7 (FF), all early | release-1.1, make views | met |
+
+### Release 1.2, development run
+
+Figures from run release-1.2-dev (runs/release_1_2_dev.rst): `make finish`, then `signoff run
+signoff/dunnart_cre.toml` and the own checks named, on commit 2175d31. The sign-off run ends `SIGNOFF FAIL` (26 passed; failed: slack, electrical, record). Release 1.2
+is not signed off, and the release run is still to come.
+
+| target | measured | status |
+|---|---|---|
+| setup, three modes, SS, TT and FF | worst -31.82 ps at SS in func and capture, three write-data pins of one macro, 80.64 ps in all; shift +123.31 ps (`dunnart_cre:slack:setup/*/SS`) | missed |
+| hold, three modes, SS, TT and FF | worst +4.94 ps (FF, func and capture); 12,595 hold buffers from the flow's repair; 23 threshold-voltage swaps in the ECO's hold sessions | met |
+| scan_en from its pin, shift and capture | worst setup +220.5 ps at SS (to the mesh controller's capture_q); every hold item passes | met |
+| throughput | 1.987 mesh cycles per request | met |
+| coverage | 99.7% lines, 97.9% branches by the design's bench | met |
+| mutants | 25 of 30 (bar 26 at a release) and 16 of 20 by the design's bench (`release-mutant-bar`) | missed at a release |
+| gate-level bench | 24 of 24 | met |
+| RTL against final netlist | every item passes: 60,860 of 60,890 compare points proved, the rest in 20,000 random cycles with no difference | met |
+| SLVT share | 12.30% of cells (make vt-share) | met |
+| flops behind clock gates | 98.50% (19,288 of 19,582, make gating-share) | met |
+| idle power | 6.42% (2.283 against 35.560 mW, make idle-power) | met |
+| insertion delay | mesh 315.1 to 381.1 ps, trace 130.7 to 164.5 ps (extracted, SS, make clock-tree) | met |
+| clock skew per domain | mesh 50.8 ps, trace 24.9 ps | met |
+| clock and signal slew | 14 pins of one net over 320 ps, worst 352.4 ps at SS (`dunnart_cre:electrical:slew/*`) | missed |
+| routing | 0 router violations after 9 iterations | met |
+| static IR drop, block's share from the M9 pins | 1.63% VDD, 1.62% VSS at 77.2 mW, within the block's 2% and the specification's 3% | met |
+| DRC, LVS | no marker in the 75 of 374 windows run; LVS 7 of 7 | met in the windows run |
+| scan and clock controllers | 16 chains (7 x 1,372, 7 x 1,371, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf not run | met |
+| hand-off views | make views was started beside the sign-off run and had not ended when this table was written | not judged |
 
 ## Layout of the repository
 
