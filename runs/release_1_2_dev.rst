@@ -135,7 +135,7 @@ Own checks on the final database: mesh insertion 315.1 to 381.1 ps at SS with 50
 trace 130.7 to 164.5 ps with 24.9 ps (``make clock-tree``, pass); SLVT 12.30% of cells;
 19,288 of 19,582 flip-flops behind a clock gate (98.50%); idle power 6.42% of full load
 (2.283 against 35.560 mW); shift through all 16 chains and 12 captures of both controllers
-pass. The views are listed in the README with their result. ``make occ-sdf`` was not run.
+pass. ``make views`` wrote the views and passed the SDC checks and the SS model check, but the FF model's latest clock to output is 15.6 and 18.1 ps early on ``chi_txdat_flitv`` and ``chi_txdat_flit[23]``, over the 15 ps bound, so the target stopped before TT. ``make occ-sdf`` was not run.
 
 The flow's own drop report (6_report, at its own power of 42.1 mW at SS) reads 0.68% on
 both nets, against 1.12% and 1.07% in release 1.0.

@@ -111,7 +111,7 @@ is not signed off, and the release run is still to come.
 | static IR drop, block's share from the M9 pins | 1.63% VDD, 1.62% VSS at 77.2 mW, within the block's 2% and the specification's 3% | met |
 | DRC, LVS | no marker in the 75 of 374 windows run; LVS 7 of 7 | met in the windows run |
 | scan and clock controllers | 16 chains (7 x 1,372, 7 x 1,371, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf not run | met |
-| hand-off views | make views was started beside the sign-off run and had not ended when this table was written | not judged |
+| hand-off views | SDC checks pass in each mode and the SS model passes; the FF model's latest clock to output is 15.6 ps early on chi_txdat_flitv and 18.1 ps on chi_txdat_flit[23], over the 15 ps bound (make views, `views-model-fast`) | missed |
 
 ## Layout of the repository
 
