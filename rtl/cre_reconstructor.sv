@@ -319,12 +319,14 @@ module cre_reconstructor
 
   assign shadow_dirty = find_hit && ((find_word.state == ST_SD) || (find_word.state == ST_UD));
   assign make_invalid = held_opcode_q[sel_q] == SNP_MAKEINVALID;
-  // A buffer line counts for a shadow answer only while its owner is a holder in the searched
-  // word. One left behind by an owner that has given the line up holds older data.
+  // A buffer line is the slot's dirty data only while its recorded owner still holds the line:
+  // for an answer from a record, the owner is the record's requester; for a shadow answer, it
+  // is a holder in the searched word. One left behind by an owner that has given the line up
+  // holds older data.
   logic [7:0] find_sharers;
 
   assign find_sharers = find_word.sharers;
-  assign owner_found = lk_hit && (record_answer_q || update_sharers_q[lk_owner]);
+  assign owner_found = lk_hit && (record_answer_q ? (lk_owner == requester_q) : update_sharers_q[lk_owner]);
   assign missing_data = (state_q == LOOKUP) && (lookup_wait_q == 2'd0) && want_data_q && !owner_found;
 
   // A write-back of the slot that reads the buffer first takes the line, so the answer then

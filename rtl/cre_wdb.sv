@@ -244,49 +244,48 @@ module cre_wdb
 
   // DIRTY DATA QUEUE
   // RXDAT has no backpressure, so its beats wait here while a read holds both macros. Reads
-  // are refused while the queue is full, which bounds it at two entries.
+  // are refused while the queue is full, which bounds it at two entries, and a full queue
+  // always pops. Entry 0 is the head, so the macros' write data comes from flip-flops with no
+  // select by queue position.
   logic [1:0] queue_count_q;
-  logic queue_head_q;
   logic [WDB_LINE_W-1:0] queue_line_q [2];
   logic queue_beat_q [2];
   logic [255:0] queue_data_q [2];
   logic queue_pop;
   logic queue_write_index;
+  logic queue_shift;
   logic head_valid;
   logic [WDB_LINE_W-1:0] head_line;
   logic head_beat;
 
   assign head_valid = queue_count_q != 2'd0;
-  assign head_line = queue_line_q[queue_head_q];
-  assign head_beat = queue_beat_q[queue_head_q];
-
-  always_comb begin
-    case (queue_count_q)
-      2'd0: queue_write_index = queue_head_q;
-      2'd1: queue_write_index = !queue_head_q;
-      default: queue_write_index = queue_head_q;
-    endcase
-  end
+  assign head_line = queue_line_q[0];
+  assign head_beat = queue_beat_q[0];
+  assign queue_write_index = (queue_count_q == 2'd2) || ((queue_count_q == 2'd1) && !queue_pop);
+  assign queue_shift = queue_pop && (queue_count_q == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush_fire) begin
       queue_count_q <= '0;
-      queue_head_q <= 1'b0;
     end else begin
       queue_count_q <= queue_count_q + 2'(rx_dirty) - 2'(queue_pop);
-      if (queue_pop) begin
-        queue_head_q <= !queue_head_q;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (rx_dirty && queue_write_index == e[0]) begin
-        queue_line_q[e] <= rsv_line_q[rx_index];
-        queue_beat_q[e] <= rxdat_flit.data_id[1];
-        queue_data_q[e] <= rxdat_flit.data;
-      end
+    if (rx_dirty && !queue_write_index) begin
+      queue_line_q[0] <= rsv_line_q[rx_index];
+      queue_beat_q[0] <= rxdat_flit.data_id[1];
+      queue_data_q[0] <= rxdat_flit.data;
+    end else if (queue_shift) begin
+      queue_line_q[0] <= queue_line_q[1];
+      queue_beat_q[0] <= queue_beat_q[1];
+      queue_data_q[0] <= queue_data_q[1];
+    end
+    if (rx_dirty && queue_write_index) begin
+      queue_line_q[1] <= rsv_line_q[rx_index];
+      queue_beat_q[1] <= rxdat_flit.data_id[1];
+      queue_data_q[1] <= rxdat_flit.data;
     end
   end
 
@@ -315,9 +314,9 @@ module cre_wdb
 
   // A read must not overtake a queued dirty-data write to the same line.
   assign rc_conflict = (head_valid && (head_line == rc_dat_line))
-                    || ((queue_count_q == 2'd2) && (queue_line_q[!queue_head_q] == rc_dat_line));
+                    || ((queue_count_q == 2'd2) && (queue_line_q[1] == rc_dat_line));
   assign sb_conflict = (head_valid && (head_line == sb_dat_line))
-                    || ((queue_count_q == 2'd2) && (queue_line_q[!queue_head_q] == sb_dat_line));
+                    || ((queue_count_q == 2'd2) && (queue_line_q[1] == sb_dat_line));
 
   // A snoop read waits while a release by slot is on its way, so it sees whether a
   // write-back has already taken its line.
@@ -344,7 +343,8 @@ module cre_wdb
       end else begin
         macro_addr[b] = dwr_line;
       end
-      macro_write_data[b] = queue_write[b] ? queue_data_q[queue_head_q] : dwr_data;
+      // A read ignores the write data, so its select leaves read_go out.
+      macro_write_data[b] = (head_valid && (head_beat == b[0])) ? queue_data_q[0] : dwr_data;
     end
   end
 
