@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 8
+NUM_CORES := 12
 BUILD := build/flow
 RESULTS := $(BUILD)/results/asap7/dunnart_cre/base
 LOGS := $(BUILD)/logs/asap7/dunnart_cre/base
@@ -39,7 +39,8 @@ ROUTE_HASH := $(shell echo $(GRT_HASH) $(ROUTE_END_ITERATION) | sha256sum | cut 
 ECO ?= 1
 ECO_HOLD_MARGIN := 5
 ECO_CLOCK_MARGIN := 3
-ECO_HASH := $(shell echo $(ROUTE_HASH) $(ECO) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MARGIN) $(call digest,flow/eco.tcl flow/final_prepare.tcl) | sha256sum | cut -c1-16)
+ECO_SETUP_MARGIN := 3
+ECO_HASH := $(shell echo $(ROUTE_HASH) $(ECO) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_MARGIN) $(ECO_SETUP_MARGIN) $(call digest,flow/eco.tcl flow/final_prepare.tcl) | sha256sum | cut -c1-16)
 FINISH_HASH := $(shell echo $(ECO_HASH) | sha256sum | cut -c1-16)
 
 # SYNTHESIS
@@ -108,13 +109,17 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
 # The mesh tree's insertion and the hold misses left after routing are mended on the routed
 # database by threshold-voltage swaps (flow/eco.tcl), which change no wire: an extraction, a
 # clock session at SS that swaps the trunk cells shared by the mesh registers until the
-# earliest arrival lies ECO_CLOCK_MARGIN inside the window, one hold session for each mode at
-# FF, each from the database of the one before, then a setup check for each mode at SS. The result becomes
+# earliest arrival lies ECO_CLOCK_MARGIN inside the window, a setup session at SS for func and
+# capture that swaps faster flavours on paths under ECO_SETUP_MARGIN, one hold session for
+# each mode at FF that never slows those cells, each from the database of the one before,
+# then a setup check for each mode at SS. The result becomes
 # 5_route.odb. A failed ECO lets the routed database go on, so that the sign-off run still
 # judges it, but it leaves a file that fails make signoff. With ECO = 0 the routed database
 # goes on unchanged.
 ECO_MODES := func shift capture
+ECO_SETUP_MODES := func capture
 ECO_RUN = $(ORFS) run ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_MARGIN=$(ECO_CLOCK_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_SPEF=$(abspath $(RESULTS))/5_4_eco.spef \
 	ECO_SWAPS=$(abspath $(REPORTS))/5_4_eco_swaps.txt
 eco: $(STAMPS)/eco.$(ECO_HASH)
@@ -134,6 +139,13 @@ else
 		ECO_DB_IN=$(abspath $(RESULTS))/$$previous.odb ECO_DB_OUT=$(abspath $(RESULTS))/5_4_eco_clock.odb || \
 		{ echo "ECO FAILED in the clock step, and make signoff fails"; touch $(BUILD)/eco.failed; }; \
 	test -e $(RESULTS)/5_4_eco_clock.odb && previous=5_4_eco_clock; \
+	for mode in $(ECO_SETUP_MODES); do \
+		$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup_$$mode CORNERS=slow ECO_MODE=$$mode \
+			ECO_SETUP=1 ECO_DB_IN=$(abspath $(RESULTS))/$$previous.odb \
+			ECO_DB_OUT=$(abspath $(RESULTS))/5_4_eco_setup_$$mode.odb || \
+			{ echo "ECO FAILED in the $$mode setup step, and make signoff fails"; touch $(BUILD)/eco.failed; }; \
+		test -e $(RESULTS)/5_4_eco_setup_$$mode.odb && previous=5_4_eco_setup_$$mode; \
+	done; \
 	for mode in $(ECO_MODES); do \
 		$(ECO_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode CORNERS=fast ECO_MODE=$$mode \
 			ECO_DB_IN=$(abspath $(RESULTS))/$$previous.odb ECO_DB_OUT=$(abspath $(RESULTS))/5_4_eco_$$mode.odb || \

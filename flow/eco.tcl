@@ -85,6 +85,22 @@ proc slower_master {inst} {
   return $base$next
 }
 
+proc faster_master {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base flavour]} {
+    return ""
+  }
+  set next [expr {$flavour eq "R" ? "L" : "SL"}]
+  set other [[ord::get_db] findMaster $base$next]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth]
+      || [$other getHeight] != [$master getHeight]
+      || [pin_shapes $other] ne [pin_shapes $master]} {
+    return ""
+  }
+  return $base$next
+}
+
 # MESH INSERTION
 # With ECO_MODE=clock, one session at SS brings the mesh tree's insertion into its window by
 # threshold-voltage swaps of the trunk cells that the domain's registers share, which keep
@@ -312,10 +328,88 @@ proc endpoint_slack {pin} {
   return [get_property [lindex $ends 0] slack]
 }
 
+# SETUP SWAPS
+# With ECO_SETUP set, a session at SS gives each endpoint below the setup margin the faster
+# flavour of the cell on its worst path that gains most, until the margin is met or no cell
+# gains. Each swap is logged as a setup swap, and the hold sessions that follow at FF never
+# slow those cells again, so a hold miss that a swap causes is mended on other cells.
+proc endpoint_setup_slack {pin} {
+  set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  return [get_property [lindex $ends 0] slack]
+}
+
+if {[info exists ::env(ECO_SETUP)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  puts "ECO setup $mode before:"
+  report_worst_slack -max
+  set swaps [open $::env(ECO_SWAPS) a]
+  set end_pins {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend end_pins [$path_end pin]
+  }
+  set mended 0
+  set short 0
+  foreach end_pin $end_pins {
+    set end_name [get_full_name $end_pin]
+    set slack [endpoint_setup_slack $end_pin]
+    while {$slack < $setup_margin} {
+      set best ""
+      set best_slack $slack
+      foreach driver [path_drivers [lindex [find_timing_paths -path_delay max -to $end_pin \
+          -group_path_count 1 -endpoint_path_count 1] 0]] {
+        set inst [lindex $driver 0]
+        set new [faster_master $inst]
+        if {$new eq ""} {
+          continue
+        }
+        set old [[$inst getMaster] getName]
+        replace_cell [$inst getName] $new
+        set try [endpoint_setup_slack $end_pin]
+        replace_cell [$inst getName] $old
+        if {$try > $best_slack + 0.01} {
+          set best_slack $try
+          set best [list $inst $old $new]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best inst old new
+      replace_cell [$inst getName] $new
+      set before $slack
+      set slack [endpoint_setup_slack $end_pin]
+      puts $swaps "setup-$mode [$inst getName] $old $new $end_name [format %.2f $before] [format %.2f $slack]"
+      puts "ECO setup $mode: [$inst getName] $old -> $new, $end_name [format %.2f $before] -> [format %.2f $slack] ps"
+    }
+    if {$slack < $setup_margin} {
+      puts "ECO setup $mode: $end_name stays at [format %.2f $slack] ps"
+      incr short
+    } else {
+      incr mended
+    }
+  }
+  close $swaps
+  puts "ECO setup $mode: [llength $end_pins] endpoints below $setup_margin ps at SS, $mended mended, $short short"
+  puts "ECO setup $mode after:"
+  report_worst_slack -max
+  write_db $::env(ECO_DB_OUT)
+  exit
+}
+
 # SWAPS
 # Each endpoint below the margin at FF takes the slower flavour of the path's cell nearest to
 # it, until the margin is met or no cell has a slower flavour. The endpoints are kept as pins,
 # because a swap invalidates the path ends.
+set fast_cells [dict create]
+set log [open $::env(ECO_SWAPS) r]
+foreach line [split [read $log] "\n"] {
+  set fields [split $line " "]
+  if {[string match setup-* [lindex $fields 0]]} {
+    dict set fast_cells [lindex $fields 1] 1
+  }
+}
+close $log
 set swaps [open $::env(ECO_SWAPS) a]
 set end_pins {}
 foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
@@ -331,7 +425,8 @@ foreach end_pin $end_pins {
     set chosen ""
     foreach driver [path_drivers [lindex [find_timing_paths -path_delay min -to $end_pin \
         -scenes fast -group_path_count 1 -endpoint_path_count 1] 0]] {
-      if {[slower_master [lindex $driver 0]] ne ""} {
+      if {[slower_master [lindex $driver 0]] ne ""
+          && ![dict exists $fast_cells [[lindex $driver 0] getName]]} {
         set chosen [lindex $driver 0]
         break
       }

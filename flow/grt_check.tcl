@@ -1,3 +1,14 @@
+# SLEW REPAIR AFTER HOLD REPAIR
+# Hold repair moves cells and loads nets that the first repair left inside the margin, so the
+# slew is repaired once more on the final global routes. The guides are written again, since
+# the flow wrote them before this hook.
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # SLEW AT GLOBAL ROUTE
 # Every pin is held to the 0.32 ns limit less the repair's slew margin, at every loaded
 # corner, on the global router's parasitics. The margin covers the step from these estimates
