@@ -457,7 +457,8 @@ a queue of the snoop-response records that the decoder has read, in sequence ord
 - The answer is SnpResp (RSP opcode 0x01) when ``with_data`` is 0 and SnpRespData (DAT opcode
   0x1) when it is 1. Resp is the record's ``resp``, SrcID is ``NODE_BASE`` plus the record's
   requester, TgtID is the snoop's SrcID and TxnID the snoop's TxnID. SnpRespData carries the
-  slot's dirty buffer line, beat 0 with DataID 0 and beat 1 with DataID 2, BE all ones.
+  slot's dirty buffer line whose recorded owner is the record's requester, beat 0 with DataID
+  0 and beat 1 with DataID 2, BE all ones.
 - After answering, the slot's shadow word takes the record's ``post_state``,
   ``post_sharers`` and sequence bits. The line and home fields are kept.
 - A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record
@@ -732,15 +733,17 @@ Three cases that a sound log can contain are not replayed. The first two stop th
 and the third holds it without an error.
 
 - Data asked for by a snoop that the engine does not hold. A snoop-response record with
-  ``with_data`` set whose slot has no dirty buffer line is answered SnpResp I without data.
-  That covers clean data (SnpRespData SC from a requester that got the line in UC) and dirty
-  data that the engine never held (SnpRespData I_PD or SC_PD for a line made dirty by
-  MakeUnique). The engine keeps only the dirty data that the mesh returns with a PassDirty
+  ``with_data`` set whose slot has no dirty buffer line owned by the record's requester is
+  answered SnpResp I without data. That covers clean data (SnpRespData SC from a requester
+  that got the line in UC) and dirty data that the engine never held (SnpRespData I_PD or
+  SC_PD for a line made dirty by MakeUnique). A buffer line that a SnpMakeInvalid for
+  another node's MakeUnique leaves behind belongs to the holder that gave the line up, and
+  its data is older than the store that followed, so it is not sent. The engine keeps only the dirty data that the mesh returns with a PassDirty
   response, because the log carries no store data and keeping clean read data would take a
   buffer line for every read. SrcID, TgtID and TxnID are as in any answer from a record, and
   ``ERR_SEQ`` takes the record's sequence number if no error came first.
 
-  Let N be the mesh cycle in which the engine finds that the slot has no dirty buffer line.
+  Let N be the mesh cycle in which the engine finds that the slot has no such buffer line.
   ``STATUS.divergence`` is set at the end of cycle N + 1, and no logged request is granted
   for its first send after cycle N + 3. The record leaves the queue in cycle N + 3 or later,
   later when the shadow write or TXRSP stalls. The order at the pins of the answer and a
