@@ -601,6 +601,7 @@ def replay(capture):
                         err_seq = seq
                     stopped = True
                 old_dirty = record["slot"] in dirty_slots
+                old_owner = dirty_owner.get(line)
                 if opcode in COPYBACKS:
                     written_back[line] = (record["requester"],
                                           old_dirty and dirty_owner.get(line) == record["requester"])
@@ -660,6 +661,7 @@ def replay(capture):
                 shadow[line] = (record["post_state"], holding)
                 provoker = dict(line=line, requester=record["requester"],
                                 post=record["post_state"], old_dirty=old_dirty,
+                                old_owner=old_owner,
                                 dirty_read=script["pass_dirty"] and opcode in DIRTY_READS)
                 index += 1
                 continue
@@ -671,11 +673,13 @@ def replay(capture):
 
             # Data asked for when no buffer line holds the slot's dirty data (a clean line) is
             # answered SnpResp I, and the replay stops. The provoking request's own PassDirty
-            # data fills its line only after the snoop.
+            # data fills its line only after the snoop. A buffer line counts only when its
+            # recorded owner is the record's requester, because one left behind by an owner
+            # that a SnpMakeInvalid gave up holds data older than the store that followed.
             own = provoker["line"] == line
-            held = record["slot"] in dirty_slots
+            held = record["slot"] in dirty_slots and dirty_owner.get(line) == record["requester"]
             if own and provoker["dirty_read"]:
-                held = provoker["old_dirty"]
+                held = provoker["old_dirty"] and provoker["old_owner"] == record["requester"]
             missing = record["with_data"] and not held
             snoops.append(dict(
                 kind=EXP_KIND_SNP, seq=seq, requester=record["requester"], line=line,
@@ -688,6 +692,12 @@ def replay(capture):
                 if err_seq is None:
                     err_seq = seq
                 stopped = True
+
+                # The home keeps its older data when dirty data is answered SnpResp I, so the
+                # read that the snoop holds back fails its logged CRC
+                if record["resp"] >= RESP_I_PD and requests[provoke]["flags"] & F_READ_DATA:
+                    status |= ST_CRC_ERROR
+                    counts["crc"] += 1
             line_last_snp[line] = len(snoops) - 1
             shadow[line] = (record["post_state"], record["post_sharers"])
 
@@ -1390,6 +1400,16 @@ def drain_segments(capture, rng, used):
     capture.end()
     capture.triggered_snoop(taken, SNPSHARED, drain=True)
     capture.close_segment()
+
+    # The same buffer line left behind, then a ReadShared whose home snoops the new owner. Its
+    # logged SnpRespData SC_PD carries the store after MakeUnique, which the engine never held,
+    # so the answer is SnpResp I and the replay diverges at that record.
+    taken = fresh_lines(rng, 1, used)[0]
+    capture.request(1, taken, READUNIQUE, latency=10, pass_dirty=True)
+    capture.request(3, taken, MAKEUNIQUE, latency=10, snoop_delay=1)
+    capture.request(5, taken, READSHARED, latency=10)
+    capture.end()
+    capture.close_segment(snp_wait=0xFFFF, check_err_seq=True, status_mask=ST_ARMED | ERROR_BITS)
 
 
 def regs():

@@ -1005,7 +1005,8 @@ module dunnart_cre_tb;
     answer_triggered(1, 2000);
     check_registers(1);
 
-    // Drain cases, each after a whole replay
+    // Drain cases, each after a whole replay. A case that stops at a record asking for data
+    // that the engine lacks is judged here too, because its drain must still give the line up.
     reg_write(REG_ERR_CLEAR, 32'h1);
     for (int number = 2; number < u_mesh.segment_total; number++) begin
       replay_and_drain(number);
