@@ -190,9 +190,15 @@ module dunnart_cre_tb;
     forever #5.0 apb_clk = ~apb_clk;
   end
 
+  // scan_clk can be held low, which stops it only after a whole high phase
+  logic scan_clock_run = 1'b1;
+
   initial begin
     #2.9;
-    forever #5.0 scan_clk = ~scan_clk;
+    forever begin
+      #5.0;
+      if (scan_clock_run || scan_clk) scan_clk = ~scan_clk;
+    end
   end
 
   // CONTROL OUTPUTS IN RESET
@@ -260,6 +266,35 @@ module dunnart_cre_tb;
   always @(negedge apb_clk) begin
     #0.001;
     if (checking && !apb_rst_n && apb_pready) fail("apb_pready high while apb_rst_n is asserted");
+  end
+
+  // MESH CAPTURE WATCH
+  // With zero delays a registered output changes in the time step of the root edge that
+  // launched it, so in a mesh capture every change must fall on a mesh_clk rise.
+  logic capture_watch = 1'b0;
+  int capture_changes = 0;
+  realtime mesh_rise = -1.0;
+  logic [5:0] mesh_link_outputs;
+
+  assign mesh_link_outputs = {chi_rxrsp_lcrdv, chi_rxdat_lcrdv, chi_rxsnp_lcrdv, chi_txlinkactivereq,
+                              chi_rxlinkactiveack, chi_txsactive};
+
+  always @(posedge mesh_clk) mesh_rise = $realtime;
+
+  always @(mesh_link_outputs) begin
+    #0;
+    if (capture_watch) begin
+      capture_changes++;
+      if ($realtime - mesh_rise > 0.0005) begin
+        fail($sformatf("mesh link outputs changed to %b away from a mesh_clk edge in a capture",
+                       mesh_link_outputs));
+      end
+    end
+  end
+
+  always @(trace_ready) begin
+    #0;
+    if (capture_watch) fail("trace_ready changed in a mesh capture");
   end
 
   // APB MASTER
@@ -1271,8 +1306,68 @@ module dunnart_cre_tb;
     #(0.37 * (seed % 13));
     stop_stream_now();
     all_resets(100.0, 0.0);
+
+    // A mesh capture from the reset state, then a replay in functional mode
+    capture_from_reset();
     replay(2, 20000);
     stop_stream();
+  endtask
+
+  // Test mode is entered, and the resets released, with scan_clk held low so that every root
+  // is stopped. scan_en stays low, so the scan-inserted netlist never shifts and starts the
+  // capture from the same reset state. The two mesh pulses take chi_rxlinkactivereq into the
+  // port register and then raise the acknowledge, and no mesh output may follow the scan_clk
+  // edges after them.
+  task automatic capture_from_reset();
+    mesh_rst_n = 1'b0;
+    trace_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #100.0;
+    scan_clock_run = 1'b0;
+    wait (!scan_clk);
+    #10.0;
+    test_mode = 1'b1;
+    test_capture_sel = 1'b0;
+    scan_en = 1'b0;
+    #10.0;
+    apb_rst_n = 1'b1;
+    trace_rst_n = 1'b1;
+    mesh_rst_n = 1'b1;
+    mesh_cycles(8);
+    if (!chi_rxlinkactivereq || chi_rxlinkactiveack) begin
+      fail($sformatf("receive link request %b, acknowledge %b before the capture", chi_rxlinkactivereq,
+                     chi_rxlinkactiveack));
+    end
+
+    capture_changes = 0;
+    capture_watch = 1'b1;
+    scan_clock_run = 1'b1;
+    repeat (6) @(negedge scan_clk);
+    capture_watch = 1'b0;
+    if (!chi_rxlinkactiveack) fail("chi_rxlinkactiveack not raised by the two mesh capture pulses");
+    if (capture_changes != 1) begin
+      fail($sformatf("%0d changes of the mesh link outputs in a capture, expected 1", capture_changes));
+    end
+
+    // Back to functional mode in reset
+    @(posedge scan_clk);
+    #4.0;
+    mesh_rst_n = 1'b0;
+    trace_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    @(posedge scan_clk);
+    #4.0;
+    test_mode = 1'b0;
+    #100.0;
+    apb_rst_n = 1'b1;
+    #3.3;
+    trace_rst_n = 1'b1;
+    #2.1;
+    mesh_rst_n = 1'b1;
+
+    // The wait covers the shadow clear and the APB accesses refused after the release
+    wait_link(400);
+    mesh_cycles(300);
   endtask
 
   task automatic all_resets(input real length, input real skew);
