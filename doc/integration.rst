@@ -357,8 +357,6 @@ integration:
   release 1.2 is not yet signed off. Its development run misses setup at three write-data
   pins of a write-data macro by up to 31.8 ps at SS, and one net's loads reach 352 ps of
   slew, so its views are not issued.
-- ``release-mutant-bar``: the bench misses the release's mutant bar by one mutant that no
-  port shows.
 - ``shift-hold-false-paths``: the crossings' hold checks are cut in shift because
   ``scan_en`` holds every SE pin high there. ``scan_en`` itself is timed from its pin in
   shift and capture, with 4.0 ns on ``scan_clk``.

@@ -98,7 +98,7 @@ is not signed off, and the release run is still to come.
 | scan_en from its pin, shift and capture | worst setup +220.5 ps at SS (to the mesh controller's capture_q); every hold item passes | met |
 | throughput | 1.987 mesh cycles per request | met |
 | coverage | 99.7% lines, 97.9% branches by the design's bench | met |
-| mutants | 25 of 30 (bar 26 at a release) and 16 of 20 by the design's bench (`release-mutant-bar`) | missed at a release |
+| mutants | 25 of 30 (bar 26 at a release) and 16 of 20 by the design's bench; 26 of 30 and 16 of 20 since its mesh capture (RTL of 4dd6cf3, `signoff run --only lock,design,bench,mutants`, `bench-mutant-survivors`) | met since the mesh capture |
 | gate-level bench | 24 of 24 | met |
 | RTL against final netlist | every item passes: 60,860 of 60,890 compare points proved, the rest in 20,000 random cycles with no difference | met |
 | SLVT share | 12.30% of cells (make vt-share) | met |
