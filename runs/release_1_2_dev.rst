@@ -2,7 +2,7 @@ Release 1.2, development run
 ============================
 
 Run release-1.2-dev is the first layout of the release 1.2 RTL: ``make finish`` and then
-``make signoff SIGNOFF_ARGS=--record`` in a worktree of commit 2175d31 (stages up to the
+``signoff run signoff/dunnart_cre.toml`` in a worktree of commit 2175d31 (stages up to the
 clock tree from ac8bf35, whose flow inputs are the same), with an empty build folder, on
 eight threads, beside bench, coverage and mutant runs of four threads or fewer. It changes
 the layout inputs of release 1.1 in two places:
