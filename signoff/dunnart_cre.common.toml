@@ -133,7 +133,7 @@ reason = "the shadow registers drn_rd_resp_valid from the accepted read, so the 
 [[coverage.exclude]]
 module = "cre_drain"
 text = ["default: begin"]
-reason = "the state register holds ten of sixteen codes (eleven with release 1.2's patch), reset enters DONE and every transition names a state, so no unused code is ever reached"
+reason = "the state register holds eleven of sixteen codes, reset enters DONE and every transition names a state, so no unused code is ever reached"
 
 [[coverage.exclude]]
 module = "cre_reconstructor"
