@@ -20,7 +20,9 @@ answers from the shadow must be matched by TxnID and count, because their source
 holder and not the snooped node. The engine takes up to ten snoops, and its RXSNP credits
 count the free entries of its two-entry snoop queue. The drain ends after a PCrdGrant pool
 overflow without a mesh reset. Release 1.2 has not yet had its release run, and its views
-are not yet issued.
+are not yet issued. Its development run release-1.2-dev2 meets every target of the
+specification (README, Targets). The clock and timing-model figures below are release
+1.1's until the release run issues the 1.2 views.
 
 Hand-off views
 --------------
@@ -197,7 +199,7 @@ the hierarchy add, so the limit is shared:
 - The parent's grid must deliver the supply to the M9 pins within 1% per rail (7 mV).
 
 The sign-off IR check feeds each supply net over the M9 pins, so its figure is the block's
-share. In run release-1.2-dev it gives 1.63% on VDD and 1.62% on VSS at 77.2 mW (the
+share. In run release-1.2-dev2 it gives 1.64% on VDD and 1.63% on VSS at 79.0 mW (the
 workload's activity at TT, with the macro powers above), within the block's 2%. Release 1.1,
 whose M7 and M8 straps are at twice that pitch, drops 2.59% on VDD and 2.48% on VSS by the
 same check (run release-1.1), over its share, so with the parent at 1% its cells see up to
@@ -353,10 +355,9 @@ integration:
   nodes. In release 1.1 any lost PCrdGrant does so. The other two let the drain send a
   WriteBackFull with Resp I and no valid byte for a line that a snoop answered from the
   shadow has already taken, which the home nodes must accept.
-- ``release-1-2``, ``dunnart_cre:slack:setup/*/SS`` and ``dunnart_cre:electrical:slew/*``:
-  release 1.2 is not yet signed off. Its development run misses setup at three write-data
-  pins of a write-data macro by up to 31.8 ps at SS, and one net's loads reach 352 ps of
-  slew, so its views are not issued.
+- ``release-1-2``: release 1.2 is not yet signed off, because its release run has not been
+  made, so its views are not issued. Its development run release-1.2-dev2 meets every
+  target.
 - ``shift-hold-false-paths``: the crossings' hold checks are cut in shift because
   ``scan_en`` holds every SE pin high there. ``scan_en`` itself is timed from its pin in
   shift and capture, with 4.0 ns on ``scan_clk``.

@@ -659,8 +659,8 @@ block is flat and has no inner level to share with. We budget 2% per rail (14 mV
 for the block's grid, measured from its M9 pins, and leave 1% per rail (7 mV) for the
 parent's grid down to those pins. Sign-off feeds each net over the M9 pins and checks the
 block against 3%, so its figure is the block's share, the 2% is a design target of ours and
-the integrator's 1% is stated in *Dunnart-CRE integration notes*. Run release-1.2-dev gives
-1.63% on VDD and 1.62% on VSS.
+the integrator's 1% is stated in *Dunnart-CRE integration notes*. Run release-1.2-dev2 gives
+1.64% on VDD and 1.63% on VSS.
 
 Idle power and clock gating
 ---------------------------

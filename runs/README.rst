@@ -161,9 +161,20 @@ global placer's density overflow until global routing gives its own.
      - 0 (router and signoff's drc)
      - 21,812 (final, 16,257 cells and 5,555 macros)
      - `release_1_2_dev.rst`_
+   * - release-1.2-dev2
+     - GDS from make signoff --record on 2def6d6 (RTL of 4dd6cf3: record answers and the
+       write-data select; slew repair after hold repair, ECO setup step, twelve threads)
+     - +11.5 (signoff, func and capture at SS)
+     - 0
+     - +5.02 (FF)
+     - 0
+     - 0 (router and signoff's drc)
+     - 21,960 (final, 16,405 cells and 5,555 macros)
+     - `release_1_2_dev2.rst`_
 
 
 .. _release_1_2_dev.rst: release_1_2_dev.rst
+.. _release_1_2_dev2.rst: release_1_2_dev2.rst
 .. _eco_1_2_dev.rst: eco_1_2_dev.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _release_1_1.rst: release_1_1.rst

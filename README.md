@@ -32,21 +32,26 @@ which the model writer had counted twice, and now match the block within the mod
 bounds at SS, TT and FF.
 
 Release 1.2, in progress, is a new layout run of the whole block from its RTL. It mends
-seven faults of the drain and snoop logic that show at the ports (dirty data carried by both
+eight faults of the drain and snoop logic that show at the ports (dirty data carried by both
 a snoop answer and a write-back, snoops from the shadow that wait without bound, a head
-record's snoop left without a place, answers that undo a retire or pass stale data, an idle
-responder that never acts, and a control word after a data record taken without a sequence
-error), times `scan_en` from its pin in shift and capture, and doubles the M7 and M8 straps
-of the grid to bring the block's static drop within its 2% share. The outline, the pins and
-the macro places are release 1.1's. Each fault's bench segments fail with that fault's mend
-taken out of the RTL (runs/release_1_2_faults.rst).
+record's snoop left without a place, answers that undo a retire or pass stale data, an answer
+from a record that passes a buffer line whose owner has given the line up, an idle responder
+that never acts, and a control word after a data record taken without a sequence error),
+times `scan_en` from its pin in shift and capture, and doubles the M7 and M8 straps of the
+grid to bring the block's static drop within its 2% share. The outline, the pins and the
+macro places are release 1.1's. Each fault's bench segments fail with that fault's mend
+taken out of the RTL (runs/release_1_2_faults.rst, and for the buffer line left behind the
+disarm run's last segment, commit 5f53b3f).
 
-Release 1.2 is not signed off. Its development run, release-1.2-dev (runs/release_1_2_dev.rst),
-reached GDS with no router violation, but the sign-off run on it fails `slack` and
-`electrical`: three write-data pins of the write-data buffer's first macro miss setup at SS
-by up to 31.8 ps (func and capture), and one net's 14 loads reach 352 ps of slew against
-320 ps. Both need a further layout or ECO round (`release-1-2`). The interface
-specification describes the release 1.2 design. An earlier attempt at release 1.2 as a
+Release 1.2 is not signed off, because its release run, `make signoff SIGNOFF_ARGS=--release`
+from a clean clone, has not been made (`release-1-2`). Its second development run,
+release-1.2-dev2 (runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, meets every
+target below and renewed the record in `runs/signoff.csv`. Its sign-off run failed only on the pending rows of
+the three misses that it mended, which had nothing left to fail under, and those rows are
+removed. The first
+development run, release-1.2-dev (runs/release_1_2_dev.rst), missed setup at SS by 31.8 ps
+at the write-data buffer's macros and the slew limit on one net, both from a write-data
+select that waited for the buffer's read decision. An earlier attempt at release 1.2 as a
 functional ECO on release 1.1's final database did not converge in detailed route
 (runs/eco_1_2_dev.rst). Its patches, scripts and sign-off configuration are kept in
 eco/release_1_2, outside the build and CI, and run at commit 445b61e.
@@ -87,31 +92,32 @@ is ASAP7 SS.
 
 ### Release 1.2, development run
 
-Figures from run release-1.2-dev (runs/release_1_2_dev.rst): `make finish`, then `signoff run
-signoff/dunnart_cre.toml` and the own checks named, on commit 2175d31. The sign-off run ends `SIGNOFF FAIL` (26 passed; failed: slack, electrical, record). Release 1.2
-is not signed off, and the release run is still to come.
+Figures from run release-1.2-dev2 (runs/release_1_2_dev2.rst): `make signoff
+SIGNOFF_ARGS=--record` on the RTL of commit 4dd6cf3 and the flow of commit 2def6d6, with
+the benches of commit 1104889. Release 1.2 is not signed off, and its release run is still
+to come.
 
 | target | measured | status |
 |---|---|---|
-| setup, three modes, SS, TT and FF | worst -31.82 ps at SS in func and capture, three write-data pins of one macro, 80.64 ps in all; shift +123.31 ps (`dunnart_cre:slack:setup/*/SS`) | missed |
-| hold, three modes, SS, TT and FF | worst +4.94 ps (FF, func and capture); 12,595 hold buffers from the flow's repair; 23 threshold-voltage swaps in the ECO's hold sessions | met |
-| scan_en from its pin, shift and capture | worst setup +220.5 ps at SS (to the mesh controller's capture_q); every hold item passes | met |
+| setup, three modes, SS, TT and FF | worst +11.53 ps at SS in func and capture; shift +64.22 ps; 3 faster-flavour swaps in the ECO's setup step | met |
+| hold, three modes, SS, TT and FF | worst +5.02 ps (FF, func and capture); 9,605 hold buffers from the flow's repair; 16 threshold-voltage swaps in the ECO's hold sessions | met |
+| scan_en from its pin, shift and capture | worst setup +68.7 ps at SS (to the mesh controller's capture_q); every hold item passes | met |
 | throughput | 1.987 mesh cycles per request | met |
-| coverage | 99.7% lines, 97.9% branches by the design's bench | met |
-| mutants | 25 of 30 (bar 26 at a release) and 16 of 20 by the design's bench; 26 of 30 and 16 of 20 since its mesh capture (RTL of 4dd6cf3, `signoff run --only lock,design,bench,mutants`, `bench-mutant-survivors`) | met since the mesh capture |
+| coverage | 99.9% lines, 98.6% branches by the design's bench | met |
+| mutants | 26 of 30 and 16 of 20 by the design's bench, the release bars | met |
 | gate-level bench | 24 of 24 | met |
-| RTL against final netlist | every item passes: 60,860 of 60,890 compare points proved, the rest in 20,000 random cycles with no difference | met |
-| SLVT share | 12.30% of cells (make vt-share) | met |
-| flops behind clock gates | 98.50% (19,288 of 19,582, make gating-share) | met |
-| idle power | 6.42% (2.283 against 35.560 mW, make idle-power) | met |
-| insertion delay | mesh 315.1 to 381.1 ps, trace 130.7 to 164.5 ps (extracted, SS, make clock-tree) | met |
-| clock skew per domain | mesh 50.8 ps, trace 24.9 ps | met |
-| clock and signal slew | 14 pins of one net over 320 ps, worst 352.4 ps at SS (`dunnart_cre:electrical:slew/*`) | missed |
-| routing | 0 router violations after 9 iterations | met |
-| static IR drop, block's share from the M9 pins | 1.63% VDD, 1.62% VSS at 77.2 mW, within the block's 2% and the specification's 3% | met |
+| RTL against final netlist | every item passes: 60,854 of 60,884 compare points proved, the rest in 20,000 random cycles with no difference | met |
+| SLVT share | 13.09% of cells (make vt-share) | met |
+| flops behind clock gates | 98.50% (19,287 of 19,581, make gating-share) | met |
+| idle power | 6.51% (2.437 against 37.452 mW, make idle-power) | met |
+| insertion delay | mesh 322.2 to 383.7 ps, trace 127.5 to 157.2 ps (extracted, SS, make clock-tree) | met |
+| clock skew per domain | mesh 44.5 ps, trace 21.0 ps | met |
+| clock and signal slew | no pin over either limit; worst signal 310.8 ps (FF), clock 56.8 ps | met |
+| routing | 0 router violations after 7 iterations | met |
+| static IR drop, block's share from the M9 pins | 1.64% VDD, 1.63% VSS at 79.0 mW, within the block's 2% and the specification's 3% | met |
 | DRC, LVS | no marker in the 75 of 374 windows run; LVS 7 of 7 | met in the windows run |
-| scan and clock controllers | 16 chains (7 x 1,372, 7 x 1,371, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf not run | met |
-| hand-off views | SDC checks pass in each mode and the SS model passes; the FF model's latest clock to output is 15.6 ps early on chi_txdat_flitv and 18.1 ps on chi_txdat_flit[23], over the 15 ps bound (make views, `views-model-fast`) | missed |
+| scan and clock controllers | 16 chains (8 x 1,371, 6 x 1,372, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf not judged on this run | met |
+| hand-off views | SDC checks pass in each mode; the models' latest clock to output within 6.1 ps (SS), 8.0 (FF) and 6.3 (TT), setup and hold within 0.01 ps (make views) | met |
 
 ## Layout of the repository
 
@@ -157,7 +163,7 @@ Outside CI:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stage by stage; a stage is rebuilt when the content of its inputs changes. The router stops after eight iterations (`ROUTE_END_ITERATION`) |
-| `make eco` | on the routed database, by threshold-voltage swaps that keep every outline: the mesh trunk moved into its insertion window at SS, then hold repair in each mode's constraints at FF, then a setup check of each mode at SS (flow/eco.tcl); `ECO=0` passes the routed database on unchanged |
+| `make eco` | on the routed database, by threshold-voltage swaps that keep every outline: the mesh trunk moved into its insertion window at SS, faster flavours on the paths under 3 ps of setup at SS in func and capture, then hold repair in each mode's constraints at FF that keeps those cells, then a setup check of each mode at SS (flow/eco.tcl); `ECO=0` passes the routed database on unchanged |
 | `make views` | GDS, abstract LEF, netlist, a SPEF and a Liberty model per corner, the mode constraints as standalone SDC and the scan chains, in build/views, each model checked against the block's own timing |
 | `make signoff` | the flow to GDS, then `signoff run signoff/dunnart_cre.toml $(SIGNOFF_ARGS)` beside the views and every own check below; it fails when any of them fails, when the ECO left a miss or when global route left a pin over the slew margin. A release passes `SIGNOFF_ARGS=--release` |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
@@ -171,4 +177,6 @@ Outside CI:
 
 `make signoff SIGNOFF_ARGS=--release` ran as one command from a clean clone in run release-1.1
 (runs/release_1_1.rst): 3 h 44 min to GDS on eight threads, 4 h 46 min in all with the
-sign-off run, the views and the own checks.
+sign-off run, the views and the own checks. The flow now runs on twelve threads, pinned in the
+Makefile, and `make signoff SIGNOFF_ARGS=--record` took 3 h 39 min to GDS and 4 h 49 min in
+all in run release-1.2-dev2 (runs/release_1_2_dev2.rst).
