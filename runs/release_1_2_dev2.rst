@@ -80,7 +80,7 @@ Each failure was only a pending row that had nothing left to fail under::
    fail pending/*: nothing fails under the pending row dunnart_cre:record:*: remove the row
 
 The three rows were removed, with the record that the run wrote, in commit 9e8a77b, and a
-second ``signoff run`` on the same database gave the verdict below (Verdict).
+second ``signoff run`` on the same database passed (Verdict).
 
 ==================================  =================================  ===================
 Figure                              release-1.2-dev2                   release-1.2-dev
@@ -120,9 +120,20 @@ Own checks and views
   gated root held open fails
 - ``make reset-x`` passes (53,549 checks)
 - ``make idle-power``: 6.51% (2.437 against 37.452 mW at TT), limit 15%
-- ``make occ-sdf`` at SS and FF ran beside the sign-off run: see Verdict
+- ``make occ-sdf`` at SS and FF was started beside the sign-off run and had not ended when
+  this record was written, so the controllers' captures with routed delays are not judged on
+  this run
 
 Verdict
 -------
 
-Not yet written.
+The second ``signoff run signoff/dunnart_cre.toml`` on the same database, at commit 9e8a77b
+(pending rows removed, record renewed), took 45 minutes::
+
+   SIGNOFF PASS dunnart_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed its 19 items against the renewed file. This was not a release run: the
+release bars (``--release``) were not applied, the flow was not run from a clean clone, and
+the design's bench caught 26 of 30 mutants, which the release bar of 26 would pass. Every own
+check of ``make signoff`` and the views passed. Release 1.2 is signed off only by
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone, which has not been run.

@@ -47,8 +47,10 @@ Release 1.2 is not signed off, because its release run, `make signoff SIGNOFF_AR
 from a clean clone, has not been made (`release-1-2`). Its second development run,
 release-1.2-dev2 (runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, meets every
 target below and renewed the record in `runs/signoff.csv`. Its sign-off run failed only on the pending rows of
-the three misses that it mended, which had nothing left to fail under, and those rows are
-removed. The first
+the three misses that it mended, which had nothing left to fail under. With those rows
+removed, a second `signoff run` on its database gave `SIGNOFF PASS` (29 passed, five not
+applicable), without the release bars; every own check and the views passed beside the
+first. The first
 development run, release-1.2-dev (runs/release_1_2_dev.rst), missed setup at SS by 31.8 ps
 at the write-data buffer's macros and the slew limit on one net, both from a write-data
 select that waited for the buffer's read decision. An earlier attempt at release 1.2 as a
@@ -94,8 +96,8 @@ is ASAP7 SS.
 
 Figures from run release-1.2-dev2 (runs/release_1_2_dev2.rst): `make signoff
 SIGNOFF_ARGS=--record` on the RTL of commit 4dd6cf3 and the flow of commit 2def6d6, with
-the benches of commit 1104889. Release 1.2 is not signed off, and its release run is still
-to come.
+the benches of commit 1104889, then `signoff run` at commit 9e8a77b: `SIGNOFF PASS`. Release
+1.2 is not signed off, and its release run is still to come.
 
 | target | measured | status |
 |---|---|---|
@@ -116,7 +118,7 @@ to come.
 | routing | 0 router violations after 7 iterations | met |
 | static IR drop, block's share from the M9 pins | 1.64% VDD, 1.63% VSS at 79.0 mW, within the block's 2% and the specification's 3% | met |
 | DRC, LVS | no marker in the 75 of 374 windows run; LVS 7 of 7 | met in the windows run |
-| scan and clock controllers | 16 chains (8 x 1,371, 6 x 1,372, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf not judged on this run | met |
+| scan and clock controllers | 16 chains (8 x 1,371, 6 x 1,372, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf not finished on this run | met, routed-delay captures not judged |
 | hand-off views | SDC checks pass in each mode; the models' latest clock to output within 6.1 ps (SS), 8.0 (FF) and 6.3 (TT), setup and hold within 0.01 ps (make views) | met |
 
 ## Layout of the repository
