@@ -44,16 +44,12 @@ taken out of the RTL (runs/release_1_2_faults.rst, and for the buffer line left 
 disarm run's last segment, commit 5f53b3f).
 
 Release 1.2 is not signed off, because its release run, `make signoff SIGNOFF_ARGS=--release`
-from a clean clone, has not been made (`release-1-2`). Its second development run,
-release-1.2-dev2 (runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, meets every
-target below and renewed the record in `runs/signoff.csv`. Its sign-off run failed only on the pending rows of
-the three misses that it mended, which had nothing left to fail under. With those rows
-removed, a second `signoff run` on its database gave `SIGNOFF PASS` (29 passed, five not
-applicable), without the release bars; every own check and the views passed beside the
-first. The first
-development run, release-1.2-dev (runs/release_1_2_dev.rst), missed setup at SS by 31.8 ps
-at the write-data buffer's macros and the slew limit on one net, both from a write-data
-select that waited for the buffer's read decision. An earlier attempt at release 1.2 as a
+from a clean clone, has not been made (`release-1-2`). Its development run release-1.2-dev2
+(runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, meets every target in the table
+below and renewed the record in `runs/signoff.csv`. Once the pending rows of the misses that
+it mended were removed, a `signoff run` on its database gave `SIGNOFF PASS` (29 passed, five
+not applicable) without the release bars, and every own check and the views passed in its
+`make signoff`; `make occ-sdf` did not finish on it. An earlier attempt at release 1.2 as a
 functional ECO on release 1.1's final database did not converge in detailed route
 (runs/eco_1_2_dev.rst). Its patches, scripts and sign-off configuration are kept in
 eco/release_1_2, outside the build and CI, and run at commit 445b61e.
