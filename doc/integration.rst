@@ -20,8 +20,8 @@ answers from the shadow must be matched by TxnID and count, because their source
 holder and not the snooped node. The engine takes up to ten snoops, and its RXSNP credits
 count the free entries of its two-entry snoop queue. The drain ends after a PCrdGrant pool
 overflow without a mesh reset. Release 1.2 has not yet had its release run, and its views
-are not yet issued. Its development run release-1.2-dev2 meets every target of the
-specification (README, Targets). The clock and timing-model figures below are release
+are not yet issued. Its development run release-1.2-dev2 meets every target that it
+judged (README, Targets). The clock and timing-model figures below are release
 1.1's until the release run issues the 1.2 views.
 
 Hand-off views
@@ -357,7 +357,7 @@ integration:
   shadow has already taken, which the home nodes must accept.
 - ``release-1-2``: release 1.2 is not yet signed off, because its release run has not been
   made, so its views are not issued. Its development run release-1.2-dev2 meets every
-  target.
+  target that it judged.
 - ``shift-hold-false-paths``: the crossings' hold checks are cut in shift because
   ``scan_en`` holds every SE pin high there. ``scan_en`` itself is timed from its pin in
   shift and capture, with 4.0 ns on ``scan_clk``.
