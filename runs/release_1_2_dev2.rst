@@ -120,9 +120,10 @@ Own checks and views
   gated root held open fails
 - ``make reset-x`` passes (53,549 checks)
 - ``make idle-power``: 6.51% (2.437 against 37.452 mW at TT), limit 15%
-- ``make occ-sdf`` at SS and FF was started beside the sign-off run and had not ended when
-  this record was written, so the controllers' captures with routed delays are not judged on
-  this run
+- ``make occ-sdf`` at SS and FF, run side by side beside the sign-off run, failed at both
+  corners on its 7,200 s time-out, after the simulation had printed all twelve captures
+  (two pulses on the captured domain's roots, none on the other's) but before its verdict
+  line, so the controllers' captures with routed delays are not signed off on this run
 
 Verdict
 -------

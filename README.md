@@ -49,7 +49,7 @@ from a clean clone, has not been made (`release-1-2`). Its development run relea
 below and renewed the record in `runs/signoff.csv`. Once the pending rows of the misses that
 it mended were removed, a `signoff run` on its database gave `SIGNOFF PASS` (29 passed, five
 not applicable) without the release bars, and every own check and the views passed in its
-`make signoff`; `make occ-sdf` did not finish on it. An earlier attempt at release 1.2 as a
+`make signoff`. `make occ-sdf` failed on its time-out at SS and FF, run beside the sign-off run. An earlier attempt at release 1.2 as a
 functional ECO on release 1.1's final database did not converge in detailed route
 (runs/eco_1_2_dev.rst). Its patches, scripts and sign-off configuration are kept in
 eco/release_1_2, outside the build and CI, and run at commit 445b61e.
@@ -114,7 +114,7 @@ the benches of commit 1104889, then `signoff run` at commit 9e8a77b: `SIGNOFF PA
 | routing | 0 router violations after 7 iterations | met |
 | static IR drop, block's share from the M9 pins | 1.64% VDD, 1.63% VSS at 79.0 mW, within the block's 2% and the specification's 3% | met |
 | DRC, LVS | no marker in the 75 of 374 windows run; LVS 7 of 7 | met in the windows run |
-| scan and clock controllers | 16 chains (8 x 1,371, 6 x 1,372, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf not finished on this run | met, routed-delay captures not judged |
+| scan and clock controllers | 16 chains (8 x 1,371, 6 x 1,372, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf at SS and FF failed on its 7,200 s time-out, with both running beside the sign-off run | met at zero delay, not with routed delays |
 | hand-off views | SDC checks pass in each mode; the models' latest clock to output within 6.1 ps (SS), 8.0 (FF) and 6.3 (TT), setup and hold within 0.01 ps (make views) | met |
 
 ## Layout of the repository
