@@ -596,17 +596,17 @@ Sections named below are those of the interface specification.
      - text only
    * - R6
      - Fixed in the RTL. An answer from the shadow to SnpMakeInvalid is SnpResp I without
-       data in every case. The slot's dirty buffer line is not sent, and the end of the drain
-       frees it. Snoops lists the opcode.
+       data in every case. The slot's dirty buffer line is not sent, and it is freed when the
+       answering holder is its recorded owner. Snoops lists the opcode.
      - disarm (segment 3)
    * - R7
-     - Kept, for the reason that the row allows. The only way to reach a dirty buffer line
-       whose recorded owner is no longer a holder is a SnpMakeInvalid for another node's
-       MakeUnique, answered from a record without data, which leaves the buffer line behind.
-       Its data is older than the store that followed, so writing it back would put stale
-       data in memory and hide the lost store. The drain sends zero data with Resp I from the
-       lowest-numbered holder and sets divergence, as before.
-     - disarm (segment 4)
+     - Kept, for the reason that the row allows. A dirty line whose owner gave it up without
+       its data, such as by a SnpMakeInvalid for another node's MakeUnique, has no buffer
+       line: that answer frees it, because its data is older than the store that followed,
+       and writing it back would put stale data in memory and hide the lost store. The drain
+       sends zero data with Resp I from the lowest-numbered holder and sets divergence, also
+       when that owner holds the line again.
+     - disarm (segments 4, 13, 14 and 15)
    * - R8
      - Stated in Disarm and idle and Limits. The RTL already left the writer out of the
        Evicts, so no node sends both. The lowest-numbered holder sends WriteBackFull in place

@@ -459,6 +459,10 @@ a queue of the snoop-response records that the decoder has read, in sequence ord
   requester, TgtID is the snoop's SrcID and TxnID the snoop's TxnID. SnpRespData carries the
   slot's dirty buffer line whose recorded owner is the record's requester, beat 0 with DataID
   0 and beat 1 with DataID 2, BE all ones.
+- An answer with Resp I and without data from the recorded owner of the slot's dirty buffer
+  line, from a record or from the shadow, frees that line. The owner has given the line up
+  without its data, so the line counts for no later answer and no drain write-back, also
+  once that owner holds the line again.
 - After answering, the slot's shadow word takes the record's ``post_state``,
   ``post_sharers`` and sequence bits. The line and home fields are kept.
 - A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record
@@ -481,10 +485,12 @@ banks). A slot in state I does not match, so a line that no requester holds is n
 - If a slot holds the line in UD or SD, a dirty buffer line holds its data and the owner
   recorded with that line is a holder in the searched word, the answer is SnpRespData I_PD
   with that line, from that owner. A buffer line whose owner is no longer a holder is not
-  sent, and the line is answered as a dirty line without a buffer line.
+  sent, and the line is answered as a dirty line without a buffer line. A line that its
+  owner gave up without the data is no longer in the buffer (see above), so it is not sent
+  either, also once that owner holds the line again.
 - SnpMakeInvalid is the exception. It is always answered SnpResp I without data, from the
-  lowest-numbered holder. The slot's dirty buffer line is not sent, and the end of the
-  drain frees it.
+  lowest-numbered holder. The slot's dirty buffer line is not sent, and it is freed when the
+  answering holder is its recorded owner.
 - Otherwise the answer is SnpResp I without data, from the lowest-numbered holder in the
   slot's sharers.
 - SrcID is ``NODE_BASE`` plus the answering holder, or ``NODE_BASE`` when the line is not
@@ -662,9 +668,10 @@ The data of a drain write-back depends on whether a buffer line holds the line:
 - Otherwise the lowest-numbered holder sends it, and the CopyBackWrData has Resp I, zero data
   and every BE bit low, so the home gives the line up and memory keeps its old data. This
   covers a line made dirty by a store that the log does not carry, whose data the engine never
-  held. It also covers a buffer line whose owner has given the line up, which only a
-  SnpMakeInvalid for another node's MakeUnique, answered from a record without data, leaves
-  behind. That data is older than the store that followed, so it is not written.
+  held. It also covers a line whose owner gave it up with an answer I without data, such as
+  a SnpMakeInvalid for another node's MakeUnique. That answer freed the owner's buffer line,
+  whose data is older than the store that followed, so it is not written, also when that
+  owner holds the line again at the drain.
   ``STATUS.divergence`` is set when the drain takes a buffer line for the zero data, before
   the WriteBackFull is sent. ``ERR_SEQ`` takes 0 if no error came first, and the drain runs
   to its end.
@@ -736,10 +743,11 @@ and the third holds it without an error.
   ``with_data`` set whose slot has no dirty buffer line owned by the record's requester is
   answered SnpResp I without data. That covers clean data (SnpRespData SC from a requester
   that got the line in UC) and dirty data that the engine never held (SnpRespData I_PD or
-  SC_PD for a line made dirty by MakeUnique). A buffer line that a SnpMakeInvalid for
-  another node's MakeUnique leaves behind belongs to the holder that gave the line up, and
-  its data is older than the store that followed, so it is not sent. The engine keeps only the dirty data that the mesh returns with a PassDirty
-  response, because the log carries no store data and keeping clean read data would take a
+  SC_PD for a line made dirty by MakeUnique). The buffer line of a holder that gave the
+  line up with an answer I without data, such as a SnpMakeInvalid for another node's
+  MakeUnique, was freed by that answer, because its data is older than the store that
+  followed, so it is not sent, also once that holder takes the line back. The engine keeps
+  only the dirty data that the mesh returns with a PassDirty response, because the log carries no store data and keeping clean read data would take a
   buffer line for every read. SrcID, TgtID and TxnID are as in any answer from a record, and
   ``ERR_SEQ`` takes the record's sequence number if no error came first.
 

@@ -701,6 +701,16 @@ def replay(capture):
             line_last_snp[line] = len(snoops) - 1
             shadow[line] = (record["post_state"], record["post_sharers"])
 
+            # An answer I without data from the recorded owner of the slot's buffer line gives
+            # that line up for good: it counts for no later answer or write-back, also once the
+            # owner holds the line again
+            if own and provoker["dirty_read"]:
+                owner_now = provoker["old_owner"] if provoker["old_dirty"] else None
+            else:
+                owner_now = dirty_owner.get(line) if record["slot"] in dirty_slots else None
+            given_up = (not record["with_data"] and record["resp"] == RESP_I and
+                        owner_now == record["requester"])
+
             # The request that provoked the snoop retires after the snoop's update, and its
             # PassDirty data fills a line of its own after the snoop has passed the old one on
             if own:
@@ -708,7 +718,7 @@ def replay(capture):
                 if provoker["post"] != I:
                     holding |= 1 << provoker["requester"]
                 shadow[line] = (provoker["post"], holding)
-            if record["with_data"]:
+            if record["with_data"] or given_up:
                 dirty_slots.discard(record["slot"])
                 dirty_owner.pop(line, None)
                 provoker["old_dirty"] = False
@@ -731,7 +741,7 @@ def replay(capture):
                 # Answered from the shadow by one holder, which then gives the line up: the
                 # owner of buffered dirty data with that data, else the lowest holder without
                 # data. The slot keeps the other holders in SC. SnpMakeInvalid takes no data,
-                # and the buffer line stays until the end of the drain.
+                # and an owner that answers without data frees its buffer line.
                 flags |= S_DRAIN
                 if extra["filtered"]:
                     flags |= S_FILTERED
@@ -744,6 +754,9 @@ def replay(capture):
                     with_data, resp = 1, RESP_I_PD
                 elif holding:
                     answer = (holding & -holding).bit_length() - 1
+                    if owner == answer:
+                        dirty_owner.pop(extra["line"])
+                        dirty_slots.discard(capture.slots[extra["line"]])
                 if answer is not None:
                     source = node_base + answer
                     holding &= ~(1 << answer)
@@ -1410,6 +1423,33 @@ def drain_segments(capture, rng, used):
     capture.request(5, taken, READSHARED, latency=10)
     capture.end()
     capture.close_segment(snp_wait=0xFFFF, check_err_seq=True, status_mask=ST_ARMED | ERROR_BITS)
+
+    # The owner of that buffer line takes the line back from the new owner by MakeUnique and
+    # stores. The line it gave up holds data older than both stores, so it counts for none of
+    # three endings: a record's SnpRespData for a ReadShared (answered SnpResp I, divergence at
+    # that record), a snoop answered from the shadow during the drain (SnpResp I from the
+    # owner), and the drain's write-back (Resp I without data, divergence with ERR_SEQ 0).
+    for ending in ("record", "shadow", "drain"):
+        capture.seq = 0
+        if ending == "shadow":
+            held(16)
+        taken = fresh_lines(rng, 1, used)[0]
+        capture.request(1, taken, READUNIQUE, latency=10, pass_dirty=True)
+        capture.request(3, taken, MAKEUNIQUE, latency=10, snoop_delay=1)
+        capture.request(1, taken, MAKEUNIQUE, latency=10, snoop_delay=1)
+        if ending == "record":
+            capture.request(5, taken, READSHARED, latency=10)
+        elif ending == "shadow":
+            held(4)
+        capture.end()
+        if ending == "record":
+            capture.close_segment(snp_wait=0xFFFF, node_base=0x40, check_err_seq=True,
+                                  status_mask=ST_ARMED | ERROR_BITS)
+        elif ending == "shadow":
+            capture.triggered_snoop(taken, SNPSHARED, drain=True)
+            capture.close_segment(snp_wait=0xFFFF, node_base=0x40)
+        else:
+            capture.close_segment(snp_wait=0xFFFF, node_base=0x40, check_err_seq=True)
 
 
 def regs():

@@ -109,6 +109,7 @@ module cre_chi_port
   input  logic [WDB_LINE_W-1:0]       rc_dat_line,
   output logic                        rc_dat_held,
   input  logic                        rc_dat_free,
+  input  logic                        rc_dat_drop,
   input  dat_flit_t                   rc_dat_hdr
 );
 
@@ -547,6 +548,7 @@ module cre_chi_port
     .rc_dat_line         (rc_dat_line),
     .rc_dat_held         (rc_dat_held),
     .rc_dat_free         (rc_dat_free),
+    .rc_dat_drop         (rc_dat_drop),
     .rc_dat_hdr          (rc_dat_hdr),
     .rxdat_valid         (rxdat_valid),
     .rxdat_flit          (rxdat_flit_q),

@@ -41,6 +41,7 @@ module cre_reconstructor
   output logic [WDB_LINE_W-1:0]  rc_dat_line,
   input  logic                   rc_dat_held,
   output logic                   rc_dat_free,
+  output logic                   rc_dat_drop,
   output dat_flit_t              rc_dat_hdr,
 
   // DIRTY LINE LOOKUP
@@ -321,8 +322,9 @@ module cre_reconstructor
   assign make_invalid = held_opcode_q[sel_q] == SNP_MAKEINVALID;
   // A buffer line is the slot's dirty data only while its recorded owner still holds the line:
   // for an answer from a record, the owner is the record's requester; for a shadow answer, it
-  // is a holder in the searched word. One left behind by an owner that has given the line up
-  // holds older data.
+  // is a holder in the searched word. An owner that gives the line up without its data frees
+  // its buffer line (rc_dat_drop), so a line left behind never counts again, also once that
+  // owner holds the line again.
   logic [7:0] find_sharers;
 
   assign find_sharers = find_word.sharers;
@@ -433,7 +435,7 @@ module cre_reconstructor
 
     // A line held dirty is given up with its data, any other line is given up clean.
     // SnpMakeInvalid is always answered I without data, because its home discards the line;
-    // the buffer line stays until the drain's end frees it.
+    // the answering holder's buffer line is then freed like that of any answer I without data.
     if (state_q == FIND_WAIT && find_done) begin
       requester_q <= find_hit ? shadow_holder : '0;
       resp_q <= (shadow_dirty && !make_invalid) ? RESP_I_PD : RESP_I;
@@ -478,6 +480,25 @@ module cre_reconstructor
       divergence_seq_q <= head_valid_q ? head_q.seq : '0;
     end
   end
+
+  // GIVEN-UP LINE
+  // An answer I without data from the owner that the buffer line records gives that line up:
+  // the owner's data is older than any store that follows, and its home keeps or drops the
+  // line without it. The answer's line leaves the buffer one cycle after the lookup ends. The
+  // buffer frees it only while it is still DIRTY; a line freed since the lookup cannot be
+  // DIRTY again that soon, because a reservation turns DIRTY only when its read completes.
+  logic drop_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= (state_q == LOOKUP) && (lookup_wait_q == 2'd0) && update_q && lk_hit
+             && (lk_owner == shadow_answerer) && !want_data_q && (resp_q == RESP_I);
+    end
+  end
+
+  assign rc_dat_drop = drop_q;
 
   // ANSWER FLITS
   logic [NODE_W-1:0] answer_src;

@@ -53,6 +53,7 @@ module cre_wdb
   input  logic [WDB_LINE_W-1:0]           rc_dat_line,
   output logic                            rc_dat_held,
   input  logic                            rc_dat_free,
+  input  logic                            rc_dat_drop,  // frees rc_dat_line while DIRTY
   /* verilator lint_off UNUSEDSIGNAL */
   input  dat_flit_t                       rc_dat_hdr,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -576,6 +577,8 @@ module cre_wdb
   end
 
   // LINE STATE UPDATE
+  // A DIRTY line is freed by a release of its slot, a read that frees it, or a snoop answer I
+  // without data from its recorded owner (rc_dat_drop, with the answer's rc_dat_line).
   always_ff @(posedge clk) begin
     for (int i = 0; i < LINES; i++) begin
       if (!rst_n || flush_fire) begin
@@ -590,7 +593,8 @@ module cre_wdb
         end else begin
           state_q[i] <= LINE_FREE;
         end
-      end else if (release2_match_q[i] || (read_free_q && (read_free_line_q == WDB_LINE_W'(i))) || (wdb_reclaim && !dirty_vec[i])) begin
+      end else if (release2_match_q[i] || (read_free_q && (read_free_line_q == WDB_LINE_W'(i))) || (wdb_reclaim && !dirty_vec[i])
+                   || (rc_dat_drop && (rc_dat_line == WDB_LINE_W'(i)) && dirty_vec[i])) begin
         state_q[i] <= LINE_FREE;
       end
     end

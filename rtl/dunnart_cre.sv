@@ -306,6 +306,7 @@ module dunnart_cre
   logic [WDB_LINE_W-1:0] rc_dat_line;
   logic                  rc_dat_held;
   logic                  rc_dat_free;
+  logic                  rc_dat_drop;
   dat_flit_t             rc_dat_hdr;
 
   logic                  crc_set_valid;
@@ -506,6 +507,7 @@ module dunnart_cre
     .rc_dat_line     (rc_dat_line),
     .rc_dat_held     (rc_dat_held),
     .rc_dat_free     (rc_dat_free),
+    .rc_dat_drop     (rc_dat_drop),
     .rc_dat_hdr      (rc_dat_hdr),
     .lk_slot         (lk_slot[0]),
     .lk_hit          (lk_hit[0]),
@@ -624,6 +626,7 @@ module dunnart_cre
     .rc_dat_line         (rc_dat_line),
     .rc_dat_held         (rc_dat_held),
     .rc_dat_free         (rc_dat_free),
+    .rc_dat_drop         (rc_dat_drop),
     .rc_dat_hdr          (rc_dat_hdr)
   );
 
