@@ -253,21 +253,30 @@ ci_flow: place
 # FULL SIGN-OFF
 # Every check runs even when one before it fails, and the target fails if any did. The own
 # checks and the views run beside the sign-off run, which takes most of an hour on its own.
+# The controllers' simulations with routed delays (make occ-sdf at SS and FF, each with the
+# default wire set) run side by side once the sign-off run and the other own checks have
+# ended, because beside the sign-off run they overran their time-out.
 OWN_CHECKS := reset-x vt-share gating-share clock-tree scan-shift scan-shift-broken occ-netlist \
 	occ-netlist-broken idle-power idle-power-bad
+OCC_SDF_CORNERS := SS FF
 # The signoff command has a line of its own, because make -n runs every line that calls $(MAKE).
 # It runs in the background and leaves a file when it ends. A release passes
 # SIGNOFF_ARGS=--release; --record must run on its own, because a release compares the
 # figures with the committed record.
 SIGNOFF_ARGS ?=
 signoff: finish
-	rm -f build/signoff.failed build/signoff.done build/own_checks.failed
+	rm -f build/signoff.failed build/signoff.done build/own_checks.failed build/occ_sdf_*.log
 	mkdir -p build
 	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff_run.log 2>&1 || touch build/signoff.failed; touch build/signoff.done; } &
 	for check in views $(OWN_CHECKS); do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; touch build/own_checks.failed; }; \
 	done
 	while [ ! -e build/signoff.done ]; do sleep 30; done
+	for corner in $(OCC_SDF_CORNERS); do \
+		{ $(MAKE) --no-print-directory occ-sdf GATESIM_CORNER=$$corner GATESIM_DIR=build/checks/occsdf_$$corner \
+			> build/occ_sdf_$$corner.log 2>&1 || touch build/own_checks.failed; } & \
+	done; wait
+	for corner in $(OCC_SDF_CORNERS); do echo "== occ-sdf $$corner"; tail -20 build/occ_sdf_$$corner.log; done
 	tail -40 build/signoff_run.log
 	@if [ -e $(BUILD)/eco.failed ]; then echo "FAIL the ECO left a timing miss or failed (see $(LOGS)/5_4_eco_*.log)"; fi
 	@if [ -e $(BUILD)/grt_slew.failed ]; then echo "FAIL slew at global route ($(REPORTS)/5_1_grt_slew.rpt)"; fi
