@@ -34,14 +34,15 @@ bounds at SS, TT and FF.
 Release 1.2, in progress, is a new layout run of the whole block from its RTL. It mends
 eight faults of the drain and snoop logic that show at the ports (dirty data carried by both
 a snoop answer and a write-back, snoops from the shadow that wait without bound, a head
-record's snoop left without a place, answers that undo a retire or pass stale data, an answer
-from a record that passes a buffer line whose owner has given the line up, an idle responder
-that never acts, and a control word after a data record taken without a sequence error),
+record's snoop left without a place, answers that undo a retire or pass stale data, answers
+and write-backs that pass a buffer line whose owner has given the line up, also after that
+owner takes the line back, an idle responder that never acts, and a control word after a data
+record taken without a sequence error),
 times `scan_en` from its pin in shift and capture, and doubles the M7 and M8 straps of the
 grid to bring the block's static drop within its 2% share. The outline, the pins and the
 macro places are release 1.1's. Each fault's bench segments fail with that fault's mend
 taken out of the RTL (runs/release_1_2_faults.rst, and for the buffer line left behind the
-disarm run's last segment, commit 5f53b3f).
+disarm run's segments 12 to 15, commits 5f53b3f and 0489c05).
 
 Release 1.2 is not signed off, because its release run, `make signoff SIGNOFF_ARGS=--release`
 from a clean clone, has not been made (`release-1-2`). Its development run release-1.2-dev2
