@@ -155,14 +155,23 @@ gatesim-sdf: $(GATESIM_TIMED_CELLS)
 		--rename $(GATESIM_SDF_DIR)/dunnart_cre.v $(GATESIM_SDF_DIR)/dunnart_cre_sdf.v
 	echo "$(GATESIM_SDF_SETTINGS)" > $(GATESIM_SDF_DIR)/settings
 
+# The simulation reads the netlist in groups of cells, with each wire delay as a delay cell
+# (checks/gatesim_group.py), because Icarus finds each SDF name by a linear search of its
+# scope, which in the flat netlist took longer than the time-out.
 # Any SDF message from Icarus fails the run, because each one is a delay left out.
+GATESIM_GROUP = python3 checks/gatesim_group.py --models $(GATESIM_TIMED_CELLS) $(GATESIM_MACROS)
+
 occ-sdf: gatesim-sdf
 	python3 checks/gatesim_chains.py $(GATESIM_SDF_DIR)/dunnart_cre.v --out $(GATESIM_SDF_DIR)/occ
 	python3 checks/gatesim_clocks.py $(GATESIM_SDF_DIR)/dunnart_cre.v --out $(GATESIM_SDF_DIR)/occ
 	python3 checks/gatesim_sdf.py --rename $(GATESIM_SDF_DIR)/occ/clocks.svh $(GATESIM_SDF_DIR)/occ/clocks.svh
-	$(GATESIM_SDF_RUN) -I $(GATESIM_SDF_DIR)/occ -DSDF_FILE=\"$(abspath $(GATESIM_SDF_DIR)/dunnart_cre.sdf)\" \
+	$(GATESIM_GROUP) --netlist $(GATESIM_SDF_DIR)/dunnart_cre_sdf.v \
+		--sdf $(GATESIM_SDF_DIR)/dunnart_cre.sdf $(GATESIM_SDF_DIR)/occ/dunnart_cre_grouped.sdf \
+		--probes $(GATESIM_SDF_DIR)/occ/clocks.svh $(GATESIM_SDF_DIR)/occ/clocks.svh \
+		--out $(GATESIM_SDF_DIR)/occ/dunnart_cre_grouped.v
+	$(GATESIM_SDF_RUN) -I $(GATESIM_SDF_DIR)/occ -DSDF_FILE=\"$(abspath $(GATESIM_SDF_DIR)/occ/dunnart_cre_grouped.sdf)\" \
 		-o $(GATESIM_SDF_DIR)/occ/occ.vvp $(GATESIM_TIMED_CELLS) $(GATESIM_MACROS) \
-		$(GATESIM_SDF_DIR)/dunnart_cre_sdf.v checks/occ_sdf_tb.sv
+		$(GATESIM_SDF_DIR)/occ/dunnart_cre_grouped.v checks/occ_sdf_tb.sv
 	timeout $(GATESIM_SDF_TIMEOUT) vvp -n $(GATESIM_SDF_DIR)/occ/occ.vvp -sdf-warn > $(GATESIM_SDF_DIR)/occ/occ.log 2>&1; \
 		status=$$?; grep -v "^SDF" $(GATESIM_SDF_DIR)/occ/occ.log; grep -m 10 "^SDF" $(GATESIM_SDF_DIR)/occ/occ.log; \
 		messages=$$(grep -c "^SDF \(ERROR\|WARNING\)" $(GATESIM_SDF_DIR)/occ/occ.log); \
@@ -187,9 +196,13 @@ occ-sdf-broken:
 		--tied u_occ_mesh.u_gate_gated.u_icg/SE \
 		--rename $(GATESIM_SDF_OPEN)/clocks.svh $(GATESIM_SDF_OPEN)/clocks.svh \
 		--rename $(GATESIM_SDF_OPEN)/dunnart_cre_open.v $(GATESIM_SDF_OPEN)/dunnart_cre_open_sdf.v
-	$(GATESIM_SDF_RUN) -I $(GATESIM_SDF_OPEN) -DSDF_FILE=\"$(abspath $(GATESIM_SDF_OPEN)/dunnart_cre_open.sdf)\" \
+	$(GATESIM_GROUP) --netlist $(GATESIM_SDF_OPEN)/dunnart_cre_open_sdf.v \
+		--sdf $(GATESIM_SDF_OPEN)/dunnart_cre_open.sdf $(GATESIM_SDF_OPEN)/dunnart_cre_open_grouped.sdf \
+		--probes $(GATESIM_SDF_OPEN)/clocks.svh $(GATESIM_SDF_OPEN)/clocks.svh \
+		--out $(GATESIM_SDF_OPEN)/dunnart_cre_open_grouped.v
+	$(GATESIM_SDF_RUN) -I $(GATESIM_SDF_OPEN) -DSDF_FILE=\"$(abspath $(GATESIM_SDF_OPEN)/dunnart_cre_open_grouped.sdf)\" \
 		-o $(GATESIM_SDF_OPEN)/occ.vvp $(GATESIM_TIMED_CELLS) $(GATESIM_MACROS) \
-		$(GATESIM_SDF_OPEN)/dunnart_cre_open_sdf.v checks/occ_sdf_tb.sv
+		$(GATESIM_SDF_OPEN)/dunnart_cre_open_grouped.v checks/occ_sdf_tb.sv
 	timeout $(GATESIM_SDF_TIMEOUT) vvp -n $(GATESIM_SDF_OPEN)/occ.vvp -sdf-warn > $(GATESIM_SDF_OPEN)/occ.log 2>&1; \
 		status=$$?; grep -v "^SDF" $(GATESIM_SDF_OPEN)/occ.log; test $$status -eq 0
 	! grep -q "^SDF \(ERROR\|WARNING\)" $(GATESIM_SDF_OPEN)/occ.log

@@ -33,8 +33,8 @@ def rename_sdf(token):
 
 
 # WIRES
-# Icarus finds the two pins of each INTERCONNECT by a linear search of the flat top scope,
-# which takes hours for every wire of this netlist. With --wires timing only the wires that
+# Each wire kept here becomes a delay cell of the grouped netlist (gatesim_group.py), whose
+# events the simulation pays on every edge. With --wires timing only the wires that
 # can move a clock edge, a scan shift or a controller's decision keep their delays: the clock
 # network, the clock, scan input and scan enable pins of every cell, and every pin of the
 # controllers and the apb clock mux. The other wires carry functional data, which these

@@ -30,8 +30,9 @@ environment are read (``constraints/dunnart_cre_clocks.sdc``), because the case 
 the mode constraints would leave the scan clock's arcs through the muxes without delays.
 The SS run takes the late delays of its SDF and the FF run the early ones.
 
-Icarus (``-gspecify -ginterconnect``) annotates every standard cell and the wires that can
-move a clock edge, a shift or a controller's decision (see below). The cell models are
+Icarus (``-gspecify``) annotates every standard cell and the wires that can move a clock
+edge, a shift or a controller's decision (see below). It reads the netlist in groups of
+cells, with each of those wires as a delay cell (Grouped netlist, below). The cell models are
 generated from the kit's Liberty as for the zero-delay runs, with one zero-delay specify
 path for each delay arc (``liberty_cells.py --timed``). The testbench is
 ``checks/occ_sdf_tb.sv``, with the probe list of ``checks/gatesim_clocks.py`` and the chain
@@ -170,12 +171,35 @@ The chains are 9 x 1,371, 5 x 1,370, 293 and 67 flip-flops long. The apb root ca
 ``scan_clk`` edge of each capture window (3 with ``scan_clk`` running, 1 with it held).
 Each corner took about 85 minutes, of which roughly half is the annotation.
 
+Grouped netlist
+---------------
+
+Icarus finds each SDF cell, and each pin of an ``INTERCONNECT``, by a linear search of the
+scope that holds it. In the flat netlist that scope holds all of about 100,000 cells, so the
+annotation alone grows with the square of the cell count: on the database of run
+release-1.2-dev2 it had not ended after 36 minutes beside a detailed route, and both corners
+overran the 7,200 s time-out twice, once beside the sign-off run and once beside the flow.
+``checks/gatesim_group.py`` therefore writes a copy of the netlist, the SDF and the probe
+list in which the same cells, in the netlist's order, sit in modules of 256 cells under the
+top (397 groups). A net that joins two groups becomes a port of each, an output in the group
+of its driver and an input elsewhere, and the top keeps its own ports.
+
+Icarus annotates an ``INTERCONNECT`` only between two pins of one net, and refuses one whose
+net passes a module port (``Could not insert intermodpath``). Each wire delay of the SDF
+therefore becomes a delay cell, a buffer with no delay of its own, between the net and the
+load pin, in the load's group, with the wire's rise and fall delays as its ``IOPATH``.
+Icarus applies an ``INTERCONNECT`` delay at the load pin as well, so the load sees the same
+edges at the same times. No cell, pin or delay of the netlist or the SDF is left out, and
+the script fails when an SDF cell or wire names no cell or pin of the netlist, when a wire's
+source does not drive its load's net, when a probe names no cell, or when an
+``INTERCONNECT`` is left. With a wire whose source was changed from ``mesh_clk`` to
+``apb_clk`` it failed as it must (``GROUP FAIL: SDF line 15: port apb_clk is not the net of
+mesh_clk_input12880/A``).
+
 Limits of the annotation
 ------------------------
 
-Icarus looks up the two pins of every wire by a linear search of the flat top scope. On
-a placed database it had annotated about two thirds of the 223,508 wires after 38 minutes,
-so a run with every wire (``GATESIM_SDF_WIRES=all``) takes hours per corner. The default
+Every wire could now be annotated as a delay cell, but no run has done so. The default
 (``GATESIM_SDF_WIRES=timing``) keeps the delays of these wires:
 
 - every wire of the clock network, traced from the four clock pins through buffers,
@@ -197,7 +221,7 @@ Icarus applies path and wire delays but no timing check. The SDF preparation
 - The nine macros, which have behavioural models without paths. The wires to their pins
   keep their delays.
 
-Two further steps are needed before Icarus accepts the files. It splits every SDF name at
+Two further steps are needed before Icarus accepts the files, ahead of the grouping. It splits every SDF name at
 its dots, even at escaped ones, so the simulation reads a copy of the netlist in which the
 dots of escaped names are bars, and the SDF follows the same rule. The SDF header's
 voltage, process and temperature are left out, because Icarus rejects their empty typical
@@ -266,6 +290,8 @@ Not run
 - No run annotated every wire (``GATESIM_SDF_WIRES=all``).
 - ``make occ-sdf-broken`` ran at SS only.
 - ``make occ-sdf-broken`` was not run again for release 1.1.
+- No run compared the grouped and the flat netlist to the end, because the flat one did not
+  finish; the capture lines were compared (Release 1.2).
 
 Release 1.1
 -----------
@@ -276,3 +302,57 @@ development build of commit 867a131 whose final netlist has the same SHA-256 as 
 release-1.1's (1deb1b0e76de...). Both corners passed with 12 captures, 16 chains clean and no
 SDF message. The mesh capture pulses were 618.2 to 626.4 ps wide at SS (625.8 to 633.6 in
 release 1.0) and 628.4 to 629.9 ps at FF, the trace pulses 719.0 to 719.3 ps and 716.5 ps.
+
+Release 1.2
+-----------
+
+On the final database of run release-1.2-dev2 (RTL of commit 4dd6cf3), the flat netlist
+overran the 7,200 s time-out at both corners twice: beside the sign-off run, and again
+beside the layout run of release-1.2-rc1. Both times the simulation had printed the
+twelve captures but not the full shift. In a probe of the flat SS simulation, Icarus was
+still annotating the wires after 36 minutes (a stack sample showed it in
+``sdf_interconnect_delays``, looking up a pin by name).
+
+With the grouped netlist (``checks/gatesim_group.py``) both corners then passed on that
+database, run side by side beside release-1.2-rc1's detailed route, ECO and sign-off run:
+the annotation took about four minutes, SS about 78 minutes in all and FF about 68. The
+grouped copy held 101,399 cells and 73,927 wire delay cells in 397 groups, with 64,276 nets
+between groups, and Icarus printed no SDF message. Each capture line (the edge counts of
+the five roots and the width and spacing of each pulse) equals the line that the flat
+simulation printed before its time-out, at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - SS
+     - FF
+   * - captures passed
+     - 12 of 12
+     - 12 of 12
+   * - mesh root pulse width, spacing (ps)
+     - 621.4 to 626.0, 1250.0
+     - 629.9 to 630.5, 1250.0
+   * - trace root pulse width, spacing (ps)
+     - 718.4 to 718.6, 1428.6
+     - 715.9 to 716.0, 1428.6
+   * - clock pin to root, PLL (ps): mesh gated, mesh free, trace gated, trace free, apb
+     - 178.1, 204.0, 84.8, 81.8, 156.9
+     - 97.9, 109.2, 45.8, 44.3, 82.3
+   * - clock pin to probed registers, PLL (ps)
+     - 165.8 to 393.3
+     - 95.5 to 234.3
+   * - full shift
+     - 16 of 16 chains clean in 1,436 cycles
+     - 16 of 16 chains clean in 1,436 cycles
+   * - SDF errors and warnings
+     - 0
+     - 0
+
+``make occ-sdf-broken`` at SS on the same database, with the grouped copy of the open-gate
+netlist (73,926 wire delay cells, the tied pin's wire left out), failed as it must with no
+SDF message::
+
+   ERROR 381.100 ns: functional, disarmed, mesh gated root: 80 PLL and 0 scan_clk edges, expected 0 and 0
+   OCC SDF FAIL (stopped at 40 errors)
