@@ -171,8 +171,19 @@ global placer's density overflow until global routing gives its own.
      - 0 (router and signoff's drc)
      - 21,960 (final, 16,405 cells and 5,555 macros)
      - `release_1_2_dev2.rst`_
+   * - release-1.2-rc1
+     - GDS from make signoff --release on a clean clone of 0e4fa27 (RTL of 0489c05: given-up
+       buffer lines freed); fails clocks (apb clock slew), record and the mesh insertion window
+     - +49.9 (signoff, shift and capture at SS)
+     - 0
+     - +5.14 (FF)
+     - 0
+     - 0 (router and signoff's drc)
+     - 22,011 (final, 16,456 cells and 5,555 macros)
+     - `release_1_2_rc1.rst`_
 
 
+.. _release_1_2_rc1.rst: release_1_2_rc1.rst
 .. _release_1_2_dev.rst: release_1_2_dev.rst
 .. _release_1_2_dev2.rst: release_1_2_dev2.rst
 .. _eco_1_2_dev.rst: eco_1_2_dev.rst

@@ -44,13 +44,17 @@ macro places are release 1.1's. Each fault's bench segments fail with that fault
 taken out of the RTL (runs/release_1_2_faults.rst, and for the buffer line left behind the
 disarm run's segments 12 to 15, commits 5f53b3f and 0489c05).
 
-Release 1.2 is not signed off, because its release run, `make signoff SIGNOFF_ARGS=--release`
-from a clean clone, has not been made (`release-1-2`). Its development run release-1.2-dev2
-(runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, meets every target in the table
-below and renewed the record in `runs/signoff.csv`. Once the pending rows of the misses that
-it mended were removed, a `signoff run` on its database gave `SIGNOFF PASS` (29 passed, five
-not applicable) without the release bars, and every own check and the views passed in its
-`make signoff`. `make occ-sdf` failed on its time-out at SS and FF, run beside the sign-off run. An earlier attempt at release 1.2 as a
+Release 1.2 is not signed off (`release-1-2`). Its release run release-1.2-rc1
+(runs/release_1_2_rc1.rst), `make signoff SIGNOFF_ARGS=--release` from a clean clone of
+commit 0e4fa27, laid out the RTL of commit 0489c05 and missed the mesh clock's insertion
+window: 303.8 to 385.6 ps at SS against 310 to 390 ps, because its clock tree came out with
+69.9 ps of skew and the ECO's trunk swaps move every mesh register together. The development
+run release-1.2-dev2 (runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, met every
+target in the table below and renewed the record in `runs/signoff.csv`; a `signoff run` on
+its database gave `SIGNOFF PASS` without the release bars. The controllers' simulation with
+routed delays (`make occ-sdf`) overran its time-out on the flat netlist; since commit 0e26b13
+it reads the netlist in groups of cells, and it passed at SS and FF on release-1.2-dev2's
+database (doc/controller_simulation.rst). An earlier attempt at release 1.2 as a
 functional ECO on release 1.1's final database did not converge in detailed route
 (runs/eco_1_2_dev.rst). Its patches, scripts and sign-off configuration are kept in
 eco/release_1_2, outside the build and CI, and run at commit 445b61e.
@@ -94,7 +98,7 @@ is ASAP7 SS.
 Figures from run release-1.2-dev2 (runs/release_1_2_dev2.rst): `make signoff
 SIGNOFF_ARGS=--record` on the RTL of commit 4dd6cf3 and the flow of commit 2def6d6, with
 the benches of commit 1104889, then `signoff run` at commit 9e8a77b: `SIGNOFF PASS`. Release
-1.2 is not signed off, and its release run is still to come.
+1.2 is not signed off: its release run, release-1.2-rc1, missed the mesh insertion window.
 
 | target | measured | status |
 |---|---|---|
@@ -115,7 +119,7 @@ the benches of commit 1104889, then `signoff run` at commit 9e8a77b: `SIGNOFF PA
 | routing | 0 router violations after 7 iterations | met |
 | static IR drop, block's share from the M9 pins | 1.64% VDD, 1.63% VSS at 79.0 mW, within the block's 2% and the specification's 3% | met |
 | DRC, LVS | no marker in the 75 of 374 windows run; LVS 7 of 7 | met in the windows run |
-| scan and clock controllers | 16 chains (8 x 1,371, 6 x 1,372, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf at SS and FF failed on its 7,200 s time-out, with both running beside the sign-off run | met at zero delay, not with routed delays |
+| scan and clock controllers | 16 chains (8 x 1,371, 6 x 1,372, 293, 67), shift simulation passes (make scan-shift); 12 captures pass in the zero-delay simulation (make occ-netlist); make occ-sdf on the flat netlist failed on its 7,200 s time-out at SS and FF, and with the grouped netlist of commit 0e26b13 12 captures pass at SS and FF (78 and 68 minutes) | met |
 | hand-off views | SDC checks pass in each mode; the models' latest clock to output within 6.1 ps (SS), 8.0 (FF) and 6.3 (TT), setup and hold within 0.01 ps (make views) | met |
 
 ## Layout of the repository
@@ -168,7 +172,7 @@ Outside CI:
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make scan-shift`, `scan-shift-broken` | shift through all 16 chains of the final netlist, and the same on a broken chain, which must fail |
 | `make occ-netlist`, `occ-netlist-broken` | capture pulses of both clock controllers on the final netlist |
-| `make occ-sdf`, `occ-sdf-broken` | the same with routed delays from an SDF at `GATESIM_CORNER` (SS or FF), about 85 minutes a corner (doc/controller_simulation.rst) |
+| `make occ-sdf`, `occ-sdf-broken` | the same with routed delays from an SDF at `GATESIM_CORNER` (SS or FF), on a copy of the netlist in groups of 256 cells, 68 to 78 minutes a corner beside a layout run (doc/controller_simulation.rst); `make signoff` runs both corners side by side after the sign-off run |
 | `make clock-tree` | insertion delay and skew per domain at SS and FF from the routed database, from the clock pin without derates (the derated figures beside) |
 | `make idle-power`, `idle-power-bad` | idle against full-load standard-cell power at TT |
 | `make vt-share`, `gating-share` | SLVT share of cells and share of flip-flops behind a clock gate |
