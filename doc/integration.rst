@@ -19,10 +19,12 @@ new views. Three rules of *Dunnart-CRE interface* matter most to the home nodes.
 answers from the shadow must be matched by TxnID and count, because their source ID names a
 holder and not the snooped node. The engine takes up to ten snoops, and its RXSNP credits
 count the free entries of its two-entry snoop queue. The drain ends after a PCrdGrant pool
-overflow without a mesh reset. Release 1.2 has not yet had its release run, and its views
-are not yet issued. Its development run release-1.2-dev2 meets every target that it
-judged (README, Targets). The clock and timing-model figures below are release
-1.1's until the release run issues the 1.2 views.
+overflow without a mesh reset. Release 1.2 is not signed off, and its views are not issued:
+its release run release-1.2-rc1 missed the mesh clock's insertion window (303.8 to 385.6 ps
+at SS against 310 to 390 ps) and the clock slew limit on five apb register clock pins. Its
+development run release-1.2-dev2, on the RTL before the last mend, met every target that it
+judged (README, Targets). The clock and timing-model figures below are release 1.1's until
+a release run issues the 1.2 views.
 
 Hand-off views
 --------------
@@ -355,9 +357,10 @@ integration:
   nodes. In release 1.1 any lost PCrdGrant does so. The other two let the drain send a
   WriteBackFull with Resp I and no valid byte for a line that a snoop answered from the
   shadow has already taken, which the home nodes must accept.
-- ``release-1-2``: release 1.2 is not yet signed off, because its release run has not been
-  made, so its views are not issued. Its development run release-1.2-dev2 meets every
-  target that it judged.
+- ``release-1-2``: release 1.2 is not signed off, so its views are not issued. Its release
+  run release-1.2-rc1 missed the mesh insertion window by 6.2 ps at its early end and the
+  60 ps clock slew limit on five apb register clock pins (127.6 ps); the mesh stop's tree
+  must not be balanced against its figures.
 - ``shift-hold-false-paths``: the crossings' hold checks are cut in shift because
   ``scan_en`` holds every SE pin high there. ``scan_en`` itself is timed from its pin in
   shift and capture, with 4.0 ns on ``scan_clk``.
