@@ -109,8 +109,10 @@ proc faster_master {inst} {
 # is subtracted), without derates, earliest early arrival and latest late arrival over every
 # register and macro clock pin of the domain, the controller's flip-flops apart. A delay on the
 # trunk moves every register of the domain alike, so paths inside the domain keep their slack,
-# the port budgets follow the mean arrival, and the crossings are bounded without latency. The
-# hold sessions that follow run on the result.
+# the port budgets follow the mean arrival, and the crossings are bounded without latency. When
+# the spread is wider than the window, so that no trunk step fits, the local clock drivers of
+# the registers under the low edge take slower flavours instead (early drivers, below), which
+# narrows the spread; the setup step and the hold sessions that follow run on the result.
 if {$mode eq "clock"} {
   unset_timing_derate
   set window_low [expr {310.0 + $::env(ECO_CLOCK_MARGIN)}]
@@ -142,6 +144,7 @@ if {$mode eq "clock"} {
       lappend ::eco_sinks $pin
       set iterm [sta::sta_to_db_pin $pin]
       set ::eco_sink_name([[$iterm getInst] getName]/[[$iterm getMTerm] getName]) 1
+      set ::eco_sink_pin([[$iterm getInst] getName]/[[$iterm getMTerm] getName]) $pin
     }
   }
   if {[llength $::eco_sinks] == 0} {
@@ -246,6 +249,82 @@ if {$mode eq "clock"} {
     }
     return $changes
   }
+  # The clock driver of each register under the low edge, where it is a unit gate, an ungated
+  # registers' buffer or a balance buffer: cells that feed only their own registers.
+  proc early_driver_changes {block source window_low} {
+    set port_early [get_property $source arrival_min_rise]
+    set changes {}
+    set seen [dict create]
+    foreach pin $::eco_sinks {
+      if {[get_property $pin arrival_min_rise] - $port_early >= $window_low} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set inst [$output getInst]
+      set local [expr {[regexp {^ICG} [[$inst getMaster] getName]]
+                       || [regexp {_(ungated|balance)_|^clkbuf_macro_} [$inst getName]]}]
+      # A driver already at the slowest flavour, or a tree buffer, hands the step to the tree
+      # buffer one level up, but only where every register below that buffer is early too.
+      if {!$local || [slower_master $inst] eq ""} {
+        set input [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+          continue
+        }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+        if {![regexp {^clkbuf_} [$inst getName]] || ![all_sinks_early $inst $port_early $window_low]} {
+          continue
+        }
+      }
+      set name [$inst getName]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set new [slower_master $inst]
+      if {$new ne ""} {
+        lappend changes [list $name [[$inst getMaster] getName] $new]
+      }
+    }
+    return $changes
+  }
+
+  # Whether every mesh register below a clock cell arrives under the window's low edge. The walk
+  # passes buffers, inverters and clock gates, as the trunk walk does.
+  proc all_sinks_early {inst port_early window_low} {
+    set pending [list $inst]
+    set count 0
+    while {[llength $pending] > 0} {
+      set cell [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      set out [$cell findITerm [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? "GCLK" : "Y"}]]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$out getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set key "[$load getName]/[[$iterm getMTerm] getName]"
+        if {[info exists ::eco_sink_name($key)]} {
+          set pin $::eco_sink_pin($key)
+          if {[get_property $pin arrival_min_rise] - $port_early >= $window_low} {
+            return 0
+          }
+          incr count
+        } elseif {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+          lappend pending $load
+        } else {
+          return 0
+        }
+      }
+    }
+    return [expr {$count > 0}]
+  }
   lassign [mesh_span $source] early late skew
   puts [format "ECO clock before: mesh %.1f to %.1f ps, skew %.1f ps, window %.1f to %.1f ps" \
     $early $late $skew $window_low $window_high]
@@ -277,7 +356,34 @@ if {$mode eq "clock"} {
       }
     }
     if {$best eq ""} {
-      break
+      # No trunk step fits once the spread is wider than the window. The clock drivers of the
+      # registers still under the window's low edge, each a unit gate or a buffer of ungated or
+      # balanced registers that feeds only its own few registers, then take one slower flavour
+      # together, which moves the early registers alone. The step is kept only when the latest
+      # arrival stays inside the window.
+      set changes [early_driver_changes $block $source $window_low]
+      if {[llength $changes] == 0} {
+        break
+      }
+      foreach change $changes {
+        replace_cell [lindex $change 0] [lindex $change 2]
+      }
+      lassign [mesh_span $source] try_early try_late try_skew
+      puts [format "ECO clock:   try %d early drivers: mesh %.1f to %.1f ps, skew %.1f ps" \
+        [llength $changes] $try_early $try_late $try_skew]
+      if {$try_early - $early <= 0.05 || $try_late > $window_high} {
+        foreach change $changes {
+          replace_cell [lindex $change 0] [lindex $change 1]
+        }
+        break
+      }
+      foreach change $changes {
+        puts $swaps "clock [join $change { }] mesh_clk [format %.2f $early] [format %.2f $try_early]"
+      }
+      puts [format "ECO clock: %d early drivers swapped: mesh %.1f to %.1f ps, skew %.1f ps" \
+        [llength $changes] $try_early $try_late $try_skew]
+      lassign [list $try_early $try_late $try_skew] early late skew
+      continue
     }
     lassign $best depth changes new_early new_late new_skew
     foreach change $changes {
@@ -292,6 +398,18 @@ if {$mode eq "clock"} {
   lassign [mesh_span $source] early late skew
   close $swaps
   puts [format "ECO clock after: mesh %.1f to %.1f ps, skew %.1f ps" $early $late $skew]
+  foreach {label side} {earliest arrival_min_rise latest arrival_max_rise} {
+    set best_pin ""
+    foreach pin $::eco_sinks {
+      set value [get_property $pin $side]
+      if {$best_pin eq "" || ($label eq "earliest" ? $value < $best_value : $value > $best_value)} {
+        set best_pin $pin
+        set best_value $value
+      }
+    }
+    set driver [[[sta::sta_to_db_pin $best_pin] getNet] getFirstOutput]
+    puts "ECO clock $label: [get_full_name $best_pin] behind [expr {$driver eq "NULL" ? "no driver" : "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"}]"
+  }
   write_db $::env(ECO_DB_OUT)
   if {$early < $window_low || $late > $window_high} {
     error [format "the mesh tree stays outside %.1f to %.1f ps: %.1f to %.1f ps" $window_low \
