@@ -356,3 +356,11 @@ SDF message::
 
    ERROR 381.100 ns: functional, disarmed, mesh gated root: 80 PLL and 0 scan_clk edges, expected 0 and 0
    OCC SDF FAIL (stopped at 40 errors)
+
+On the final database of run release-1.2-rc1 (RTL of commit 0489c05), beside that run's
+sign-off run, both corners passed with the grouped netlist: SS in 51 minutes and FF in 46, 12
+captures, 16 chains clean in 1,436 cycles and no SDF message, with 102,470 cells and 73,767
+wire delay cells in 401 groups. The mesh pulses were 626.2 to 631.5 ps wide at SS and 630.8 to
+631.7 ps at FF, the trace pulses 718.4 to 718.7 ps and 716.0 ps, all at the PLL period
+(runs/release_1_2_rc1.rst).
+

@@ -121,5 +121,39 @@ Own checks and views
 - ``make scan-shift`` passes (16 chains, 8 x 1,371, 6 x 1,372, 293 and 67);
   ``make occ-netlist``: 12 captures pass, and the copy with the mesh gated root held open
   fails as it must
-- ``make occ-sdf`` in this run is the flat simulation of commit 0e4fa27, which overran its
-  7,200 s time-out twice on release-1.2-dev2's database (doc/controller_simulation.rst)
+- ``make idle-power``: 6.53% (2.436 against 37.303 mW at TT), limit 15%; the copy with every
+  clock gate held open reads 150.76% and fails as it must
+- ``make occ-sdf`` in this run is the flat simulation of commit 0e4fa27, which had overrun its
+  7,200 s time-out twice on release-1.2-dev2's database. Both corners were stopped by hand
+  three minutes after their simulations started, at 08:48, because the grouped simulation of
+  commit 0e26b13 had by then passed on this run's database (below). ``make signoff`` then
+  ended with its failure, 5 h 58 min after the start.
+
+Checks outside the run
+----------------------
+
+``make occ-sdf`` of commit 0e26b13 (the grouped netlist) ran at SS and FF on this run's final
+database, side by side beside its sign-off run, from a worktree whose ``GATESIM_DIR`` lay
+outside the run's build folder. Both corners passed, SS in 51 minutes and FF in 46:
+
+.. code-block:: none
+
+   SS: OCC SDF PASS (12 captures); full shift 1436 cycles, 16 of 16 chains clean; 0 SDF errors and warnings
+       mesh pulses 626.2 to 631.5 ps wide, 1250.0 apart; trace 718.4 to 718.7, 1428.6 apart
+   FF: OCC SDF PASS (12 captures); full shift 1436 cycles, 16 of 16 chains clean; 0 SDF errors and warnings
+       mesh pulses 630.8 to 631.7 ps wide, 1250.0 apart; trace 716.0, 1428.6 apart
+
+The grouped copy held 102,470 cells and 73,767 wire delay cells in 401 groups.
+
+The ECO's clock step of commit 553b196, which goes on with the early registers' own clock
+drivers when no trunk step fits, ran alone on this run's routed database and its ECO SPEF. It
+took the mesh domain from the trunk steps' 303.8 to 385.6 ps to 312.3 to 385.6 ps (skew
+58.6 ps) in two rounds of 991 and 236 slower drivers, and then stopped: the earliest
+register, ``u_decoder.alloc_rec[196]``, is behind a gate that is already RVT on a leaf that
+also feeds later registers. That meets the specification's 310 ps but not the ECO's 3 ps
+margin, and it is a trial of one ECO session, not a layout result.
+
+Register arrivals at SS (``make clock-tree``, this run): 607 mesh registers arrive before
+310 ps, behind 121 ICGx3 SLVT gates and 26 BUFx4 SLVT ungated-register buffers, and 360 arrive
+after 360 ps, almost all behind ICGx5 SLVT splits on leaves 565 to 581 and 1361 to 1424 of
+``mesh_clk_gated``, which the clock tree step had already sized up as late groups.
