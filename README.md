@@ -46,15 +46,18 @@ disarm run's segments 12 to 15, commits 5f53b3f and 0489c05).
 
 Release 1.2 is not signed off (`release-1-2`). Its release run release-1.2-rc1
 (runs/release_1_2_rc1.rst), `make signoff SIGNOFF_ARGS=--release` from a clean clone of
-commit 0e4fa27, laid out the RTL of commit 0489c05 and missed the mesh clock's insertion
-window: 303.8 to 385.6 ps at SS against 310 to 390 ps, because its clock tree came out with
-69.9 ps of skew and the ECO's trunk swaps move every mesh register together. The development
+commit 0e4fa27, laid out the RTL of commit 0489c05 and failed: the mesh clock missed its
+insertion window (303.8 to 385.6 ps at SS against 310 to 390 ps), because its clock tree came
+out with 69.9 ps of skew and the ECO's trunk swaps move every mesh register together; five
+apb register clock pins exceeded the 60 ps clock slew limit (127.6 ps); and the record no
+longer held its setup slack (+49.9 ps). Every other sign-off check passed at the release bars,
+with setup +49.87 ps and hold +5.14 ps. The development
 run release-1.2-dev2 (runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, met every
 target in the table below and renewed the record in `runs/signoff.csv`; a `signoff run` on
 its database gave `SIGNOFF PASS` without the release bars. The controllers' simulation with
 routed delays (`make occ-sdf`) overran its time-out on the flat netlist; since commit 0e26b13
-it reads the netlist in groups of cells, and it passed at SS and FF on release-1.2-dev2's
-database (doc/controller_simulation.rst). An earlier attempt at release 1.2 as a
+it reads the netlist in groups of cells, and it passed at SS and FF on the databases of
+release-1.2-dev2 and release-1.2-rc1 (doc/controller_simulation.rst). An earlier attempt at release 1.2 as a
 functional ECO on release 1.1's final database did not converge in detailed route
 (runs/eco_1_2_dev.rst). Its patches, scripts and sign-off configuration are kept in
 eco/release_1_2, outside the build and CI, and run at commit 445b61e.
