@@ -294,6 +294,76 @@ foreach {root target} [list mesh_clk_gated 350.0 mesh_clk_free 350.0 trace_clk_g
 }
 repair_clock_nets
 
+# APB LEAVES
+# The apb tree has few registers, and the tree builder can hang registers far apart on one
+# leaf net: in run release-1.2-rc1 clknet_2_3__leaf_apb_clk_root_regs ran from its driver at
+# y = 106 um to the APB read-data registers beside the south edge at y = 3 um, and its five
+# farthest clock pins reached 127.6 ps of slew at TT against the 60 ps limit. On each apb tree
+# net, the loads farther than APB_LEAF_REACH from the driver (Manhattan distance), taken by
+# the quarter of the plane that they lie in, move behind a buffer of their own at their
+# centre. The apb domain talks to the mesh and the trace domain only through synchronizers,
+# and its paths have 10 ns, so the buffer's delay costs no timing that matters.
+set apb_leaf_reach 20.0
+proc split_far_loads {net reach} {
+  set block [ord::get_db_block]
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set driver [$output getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    lassign [$load getLocation] x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set quarter "[expr {$x >= $driver_x}][expr {$y >= $driver_y}]"
+    dict lappend groups $quarter [list $iterm $x $y]
+  }
+  set moved 0
+  dict for {quarter loads} $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm x y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name "[$net getName]_far_$quarter"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
+      -buffer_name $name -net_name ${name}_net
+    # The buffer is found from a moved load, because insert_buffer names it differently when
+    # it serves a single pin.
+    set first [lindex [lindex $loads 0] 0]
+    set new_output [[$first getNet] getFirstOutput]
+    if {$new_output eq "NULL" || [$new_output getInst] eq $driver} {
+      error "apb leaves: no buffer ahead of [[$first getInst] getName] after insert_buffer"
+    }
+    set buffer [$new_output getInst]
+    $buffer setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
+    $buffer setPlacementStatus PLACED
+    incr moved [llength $loads]
+    puts "APB leaf [$net getName]: [llength $loads] loads beyond $reach um behind [$buffer getName]"
+  }
+  return $moved
+}
+set apb_moved 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match *apb_clk_root* [$net getName]]} {
+    incr apb_moved [split_far_loads $net $apb_leaf_reach]
+  }
+}
+estimate_parasitics -placement
+puts "APB leaves: $apb_moved loads moved behind buffers of their own"
+
 # TIMING REPAIR
 repair_timing_helper -setup
 repair_timing_helper -hold
