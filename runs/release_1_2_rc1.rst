@@ -153,6 +153,13 @@ register, ``u_decoder.alloc_rec[196]``, is behind a gate that is already RVT on 
 also feeds later registers. That meets the specification's 310 ps but not the ECO's 3 ps
 margin, and it is a trial of one ECO session, not a layout result.
 
+The clock tree step of commit 1212090, which moves the loads of each apb tree net that lie
+more than 20 um from its driver behind buffers of their own, ran alone on this run's
+placement. With placement-estimated wires at the flow's default corner, the worst apb clock
+pin slew read 33.9 ps (54 loads behind 14 buffers), against 88.3 ps on this run's own clock
+tree database and 63.9 ps with a reach of 40 um. This run's routed slew on the failing leaf
+was 40 ps over its estimate, so the trial does not show the limit after routing.
+
 Register arrivals at SS (``make clock-tree``, this run): 607 mesh registers arrive before
 310 ps, behind 121 ICGx3 SLVT gates and 26 BUFx4 SLVT ungated-register buffers, and 360 arrive
 after 360 ps, almost all behind ICGx5 SLVT splits on leaves 565 to 581 and 1361 to 1424 of
