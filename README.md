@@ -169,7 +169,7 @@ Outside CI:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stage by stage; a stage is rebuilt when the content of its inputs changes. The router stops after eight iterations (`ROUTE_END_ITERATION`) |
-| `make eco` | on the routed database, by threshold-voltage swaps that keep every outline: the mesh trunk moved into its insertion window at SS, faster flavours on the paths under 3 ps of setup at SS in func and capture, then hold repair in each mode's constraints at FF that keeps those cells, then a setup check of each mode at SS (flow/eco.tcl); `ECO=0` passes the routed database on unchanged |
+| `make eco` | on the routed database, by threshold-voltage swaps that keep every outline: the mesh trunk moved into its insertion window at SS (and, when no trunk step fits, slower flavours on the early registers' own clock drivers), faster flavours on the paths under 3 ps of setup at SS in func and capture, then hold repair in each mode's constraints at FF that keeps those cells, then a setup check of each mode at SS (flow/eco.tcl); `ECO=0` passes the routed database on unchanged |
 | `make views` | GDS, abstract LEF, netlist, a SPEF and a Liberty model per corner, the mode constraints as standalone SDC and the scan chains, in build/views, each model checked against the block's own timing |
 | `make signoff` | the flow to GDS, then `signoff run signoff/dunnart_cre.toml $(SIGNOFF_ARGS)` beside the views and every own check below; it fails when any of them fails, when the ECO left a miss or when global route left a pin over the slew margin. A release passes `SIGNOFF_ARGS=--release` |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
