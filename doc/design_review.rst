@@ -605,8 +605,9 @@ Sections named below are those of the interface specification.
        line: that answer frees it, because its data is older than the store that followed,
        and writing it back would put stale data in memory and hide the lost store. The drain
        sends zero data with Resp I from the lowest-numbered holder and sets divergence, also
-       when that owner holds the line again.
-     - disarm (segments 4, 13, 14 and 15)
+       when that owner holds the line again. A line freed this way that a later read reserves
+       keeps that read's data for the drain's write-back.
+     - disarm (segments 4, 13, 14, 15 and 16)
    * - R8
      - Stated in Disarm and idle and Limits. The RTL already left the writer out of the
        Evicts, so no node sends both. The lowest-numbered holder sends WriteBackFull in place

@@ -462,7 +462,8 @@ a queue of the snoop-response records that the decoder has read, in sequence ord
 - An answer with Resp I and without data from the recorded owner of the slot's dirty buffer
   line, from a record or from the shadow, frees that line. The owner has given the line up
   without its data, so the line counts for no later answer and no drain write-back, also
-  once that owner holds the line again.
+  once that owner holds the line again. No other answer without data frees a buffer line, so
+  a line freed this way and reserved again by a later read keeps that read's dirty data.
 - After answering, the slot's shadow word takes the record's ``post_state``,
   ``post_sharers`` and sequence bits. The line and home fields are kept.
 - A held snoop that has waited ``SNP_WAIT`` mesh cycles without matching the head record

@@ -1451,6 +1451,21 @@ def drain_segments(capture, rng, used):
         else:
             capture.close_segment(snp_wait=0xFFFF, node_base=0x40, check_err_seq=True)
 
+    # A buffer line given up by its owner's SnpResp I to another node's MakeUnique, which then
+    # writes the line back. Once that answer has left, ReadUniques with dirty data reserve
+    # lines again, one of them the line just freed, and no later snoop answer comes before
+    # the drain. The drain writes back each of their lines with its buffered data.
+    taken = fresh_lines(rng, 1, used)[0]
+    capture.request(1, taken, READUNIQUE, latency=10, pass_dirty=True)
+    capture.request(3, taken, MAKEUNIQUE, latency=10, snoop_delay=1)
+    capture.request(3, taken, WRITEBACKFULL, latency=10)
+    count = sum(1 for segment, _ in capture.scripts if segment == capture.segment)
+    capture.gate(wait_sent=count, wait_done=count, delay=10)
+    for number, line in enumerate(fresh_lines(rng, 3, used)):
+        capture.request(4 + number, line, READUNIQUE, latency=10, pass_dirty=True)
+    capture.end()
+    capture.close_segment()
+
 
 def regs():
     capture = Capture("regs", node_base=0x25)

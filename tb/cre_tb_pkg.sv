@@ -5,7 +5,7 @@ package cre_tb_pkg;
   localparam int EXP_DEPTH = 1024;
   localparam int MAX_REQ = 512;
   localparam int MAX_SNP = 128;
-  localparam int MAX_SEGMENT = 16;
+  localparam int MAX_SEGMENT = 32;
   localparam int MAX_DRAIN = 128;
   localparam logic [15:0] NONE = 16'hFFFF;
 
