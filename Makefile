@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 12
+NUM_CORES := 14
 BUILD := build/flow
 RESULTS := $(BUILD)/results/asap7/dunnart_cre/base
 LOGS := $(BUILD)/logs/asap7/dunnart_cre/base
@@ -254,8 +254,9 @@ ci_flow: place
 # Every check runs even when one before it fails, and the target fails if any did. The own
 # checks and the views run beside the sign-off run, which takes most of an hour on its own.
 # The controllers' simulations with routed delays (make occ-sdf at SS and FF, each with the
-# default wire set) run side by side once the sign-off run and the other own checks have
-# ended, because beside the sign-off run they overran their time-out.
+# default wire set) start beside the sign-off run too. The simulation of the whole netlist
+# overran its time-out there; the grouped netlist passed beside run release-1.2-rc1's
+# sign-off run in 51 minutes at SS and 46 at FF.
 OWN_CHECKS := reset-x vt-share gating-share clock-tree scan-shift scan-shift-broken occ-netlist \
 	occ-netlist-broken idle-power idle-power-bad
 OCC_SDF_CORNERS := SS FF
@@ -265,17 +266,18 @@ OCC_SDF_CORNERS := SS FF
 # figures with the committed record.
 SIGNOFF_ARGS ?=
 signoff: finish
-	rm -f build/signoff.failed build/signoff.done build/own_checks.failed build/occ_sdf_*.log
+	rm -f build/signoff.failed build/signoff.done build/own_checks.failed build/occ_sdf_*.log build/occ_sdf_*.done
 	mkdir -p build
 	{ signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff_run.log 2>&1 || touch build/signoff.failed; touch build/signoff.done; } &
+	for corner in $(OCC_SDF_CORNERS); do \
+		{ $(MAKE) --no-print-directory occ-sdf GATESIM_CORNER=$$corner GATESIM_DIR=build/checks/occsdf_$$corner \
+			> build/occ_sdf_$$corner.log 2>&1 || touch build/own_checks.failed; touch build/occ_sdf_$$corner.done; } & \
+	done
 	for check in views $(OWN_CHECKS); do \
 		echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; touch build/own_checks.failed; }; \
 	done
 	while [ ! -e build/signoff.done ]; do sleep 30; done
-	for corner in $(OCC_SDF_CORNERS); do \
-		{ $(MAKE) --no-print-directory occ-sdf GATESIM_CORNER=$$corner GATESIM_DIR=build/checks/occsdf_$$corner \
-			> build/occ_sdf_$$corner.log 2>&1 || touch build/own_checks.failed; } & \
-	done; wait
+	for corner in $(OCC_SDF_CORNERS); do while [ ! -e build/occ_sdf_$$corner.done ]; do sleep 30; done; done
 	for corner in $(OCC_SDF_CORNERS); do echo "== occ-sdf $$corner"; tail -20 build/occ_sdf_$$corner.log; done
 	tail -40 build/signoff_run.log
 	@if [ -e $(BUILD)/eco.failed ]; then echo "FAIL the ECO left a timing miss or failed (see $(LOGS)/5_4_eco_*.log)"; fi

@@ -556,11 +556,17 @@ The tree is built by the flow in these steps, before and after the tree builder
   ungated ones on average at SS, most of the 104 ps of skew. The tree builder hangs some
   registers on inner nets of the tree, so every net of the tree counts, not only the leaves.
 - Each unit gate, ungated registers' buffer and macro clock pin of the mesh tree is a group
-  of registers with one arrival. Groups more than 12 ps before the median group get a buffer
-  ahead of them, one for the early loads of each net, in two rounds. Run pass-3's gates
-  arrived from 350 to 401 ps at SS (p5 to maximum), each gate's registers within 1 ps of each
-  other, so the spread lies between the groups.
+  of registers with one arrival. Run pass-3's gates arrived from 350 to 401 ps at SS (p5 to
+  maximum), each gate's registers within 1 ps of each other, so the spread lies between the
+  groups.
 - Groups more than 10 ps after the median get a BUFx12f leaf buffer and an ICGx5 gate.
+- The early groups are then brought to the late end, because the window is judged from the
+  earliest to the latest register and the ECO's trunk swaps move every register together.
+  Each group more than 20 ps before the 99th percentile of the groups' arrivals gets a BUFx4
+  ahead of it, one for the early loads of each net, and the rounds repeat after a new
+  estimate, up to six, so that a group far ahead gets a chain. A balance that only delayed
+  groups more than 12 ps before the median, in two rounds, left 81.3 ps from the earliest to
+  the latest register after routing in run release-1.2-rc1.
 - Each mesh root gets a chain of buffers after its mux to bring its mean arrival to 350 ps
   if it comes in early, and the earlier trace root is delayed to the later one. The tree's
   own mean must therefore stay below 350 ps, and in run pass-5a it was 349.3 ps at the tree.
@@ -573,6 +579,13 @@ The tree is built by the flow in these steps, before and after the tree builder
   otherwise keeps the leaf net of the gate it was cloned from (0.366 ns of slew at SS on such
   a net in run pass-3, against 0.32), and the nearest leaf alone took up to 150 pins in run
   pass-4 (0.406 ns).
+- The apb tree has few registers, and the tree builder can hang registers far apart on one
+  leaf: in run release-1.2-rc1 one leaf ran 137 um from its driver to the APB read-data
+  registers at the south edge, and its farthest clock pins reached 127.6 ps of slew against
+  60. On each apb tree net, the loads more than 20 um from the driver, by the quarter of the
+  plane that they lie in, move behind a BUFx4 at their centre, and each new buffer's net is
+  split in turn, up to four levels; the step stops the flow if a load is still beyond 20 um.
+  The apb domain meets the others only through synchronizers, and its paths have 10 ns.
 - Every clock net that drives the tree's own buffers gets a rule of triple width and double
   spacing on M6 and M7. The width is an odd multiple of the minimum, because the rules M6.W.3
   and M7.W.3 forbid even multiples. Clock nets are routed on M4 to M7.

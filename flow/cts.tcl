@@ -28,8 +28,9 @@ proc tree_leaf_buffers {root_name} {
 }
 
 # Every net of a root's tree, down through the tree builder's buffers and the balance
-# buffers below. The builder hangs some registers on inner nets of the tree too, not only on
-# its leaves.
+# buffers below, by their cell and not their name, because insert_buffer names a buffer that
+# serves a single pin in its own way. The ungated registers' buffers end a branch. The builder
+# hangs some registers on inner nets of the tree too, not only on its leaves.
 proc tree_nets {root_name} {
   set block [ord::get_db_block]
   set found {}
@@ -40,7 +41,8 @@ proc tree_nets {root_name} {
     lappend found $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(clkbuf|mesh_balance_)} [$inst getName]]} {
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+          || [string match *_ungated_* [$inst getName]]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -184,12 +186,15 @@ proc mean_arrival {root_name} {
 # from 350 to 401 ps at SS (p5 to max, make clock-tree), each gate's registers within 1 ps of
 # each other, so the spread lies between the gates. Each load of a mesh tree net that is a
 # unit gate, an ungated registers' buffer or a macro clock pin counts as one group, with the
-# mean arrival of the registers behind it. Groups more than 12 ps before the median group of
-# the domain get a buffer ahead of them, about 15 ps at SS, one for the early loads of each
-# net. Two rounds, each after a new estimate.
+# mean arrival of the registers behind it.
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  set index [expr {min([llength $sorted] - 1, int(floor($fraction * [llength $sorted])))}]
+  return [lindex $sorted $index]
 }
 proc group_arrivals {roots} {
   set groups {}
@@ -223,33 +228,21 @@ proc group_arrivals {roots} {
   }
   return $groups
 }
-for {set round 0} {$round < 2} {incr round} {
-  set groups [group_arrivals {mesh_clk_gated mesh_clk_free}]
-  set group_median [median [lmap group $groups {lindex $group 2}]]
-  set early [dict create]
-  foreach group $groups {
-    lassign $group net pin_name arrival
-    if {$arrival < $group_median - 12.0} {
-      dict lappend early [$net getName] [get_pins $pin_name]
-    }
-  }
-  set delayed 0
-  set index 0
-  dict for {net_name pins} $early {
-    set name "mesh_balance_${round}_$index"
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net_name -load_pins $pins \
-      -buffer_name $name -net_name ${name}_net
-    incr delayed [llength $pins]
-    incr index
-  }
-  estimate_parasitics -placement
-  puts "Balance round $round: [llength $groups] mesh groups, median [format %.1f $group_median] ps, $delayed delayed behind $index buffers"
+proc report_groups {label groups} {
+  set arrivals [lmap group $groups {lindex $group 2}]
+  puts [format "%s: %d mesh groups, min %.1f, p1 %.1f, median %.1f, p99 %.1f, max %.1f ps, spread %.1f ps" \
+    $label [llength $groups] [tcl::mathfunc::min {*}$arrivals] [percentile $arrivals 0.01] \
+    [median $arrivals] [percentile $arrivals 0.99] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 }
 
+# LATE GROUPS
 # Groups more than 10 ps after the median cannot be delayed into line, so their leaf buffer
-# and gate are sized up instead, once. Moving them one level up the tree instead made them
-# later still, behind the long H-tree branch (run pass-5a, 429 ps at SS against 377).
+# and gate are sized up instead, once, before the early groups are brought to them. Moving
+# them one level up the tree instead made them later still, behind the long H-tree branch
+# (run pass-5a, 429 ps at SS against 377).
 set groups [group_arrivals {mesh_clk_gated mesh_clk_free}]
+report_groups "Mesh groups after the tree" $groups
 set group_median [median [lmap group $groups {lindex $group 2}]]
 set resized 0
 foreach group $groups {
@@ -270,6 +263,59 @@ foreach group $groups {
 }
 estimate_parasitics -placement
 puts "Late groups: $resized leaf buffers and gates sized up"
+
+# EARLY GROUPS
+# The mesh window of 310 to 390 ps is judged from the earliest to the latest register, and
+# the ECO's trunk swaps, which move every register together, can only centre a spread that
+# already fits inside it. The balance therefore works from the late end: in run
+# release-1.2-rc1 a balance that only delayed groups more than 12 ps before the median, in
+# two rounds, left 81.3 ps from the earliest to the latest register after routing. Here the
+# late reference is the 99th percentile of the groups' arrivals, and each group earlier than
+# MESH_BALANCE_BAND before it gets one buffer ahead of it, about 15 ps at SS, one buffer for
+# the early loads of each net. The rounds repeat after a new estimate, so that a group far
+# ahead gets a chain, until no group is early or MESH_BALANCE_ROUNDS have run.
+set mesh_balance_band 20.0
+set mesh_balance_rounds 6
+set balance_buffers 0
+for {set round 0} {$round < $mesh_balance_rounds} {incr round} {
+  set groups [group_arrivals {mesh_clk_gated mesh_clk_free}]
+  set reference [percentile [lmap group $groups {lindex $group 2}] 0.99]
+  set early [dict create]
+  foreach group $groups {
+    lassign $group net pin_name arrival
+    if {$arrival < $reference - $mesh_balance_band} {
+      dict lappend early [$net getName] $pin_name
+    }
+  }
+  if {[dict size $early] == 0} {
+    puts "Balance round $round: no group earlier than [format %.1f [expr {$reference - $mesh_balance_band}]] ps"
+    break
+  }
+  set delayed 0
+  set index 0
+  dict for {net_name pin_names} $early {
+    set name "mesh_balance_${round}_$index"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net_name -load_pins [get_pins $pin_names] \
+      -buffer_name $name -net_name ${name}_net
+    # The ECO's clock step knows a balance buffer by its name, which insert_buffer does not
+    # give to a buffer that serves a single pin, so the buffer is found from its first load.
+    set first [lindex $pin_names 0]
+    set load_net [[[[ord::get_db_block] findInst [file dirname $first]] findITerm [file tail $first]] getNet]
+    set buffer [[$load_net getFirstOutput] getInst]
+    if {[[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_SL" || [$load_net getName] eq $net_name} {
+      error "balance: no buffer ahead of $first after insert_buffer"
+    }
+    if {[$buffer getName] ne $name} {
+      $buffer rename $name
+    }
+    incr delayed [llength $pin_names]
+    incr index
+  }
+  incr balance_buffers $index
+  estimate_parasitics -placement
+  puts "Balance round $round: [llength $groups] mesh groups, reference [format %.1f $reference] ps, $delayed delayed behind $index buffers"
+}
+report_groups "Mesh groups after $balance_buffers balance buffers" [group_arrivals {mesh_clk_gated mesh_clk_free}]
 
 set buffer_delay 24.0
 set trace_target [expr {max([mean_arrival trace_clk_gated], [mean_arrival trace_clk_free])}]
@@ -308,7 +354,7 @@ proc split_far_loads {net reach} {
   set block [ord::get_db_block]
   set output [$net getFirstOutput]
   if {$output eq "NULL"} {
-    return 0
+    return [list 0 {}]
   }
   set driver [$output getInst]
   lassign [$driver getLocation] driver_x driver_y
@@ -327,6 +373,7 @@ proc split_far_loads {net reach} {
     dict lappend groups $quarter [list $iterm $x $y]
   }
   set moved 0
+  set new_nets {}
   dict for {quarter loads} $groups {
     set pins {}
     set sum_x 0
@@ -351,18 +398,50 @@ proc split_far_loads {net reach} {
     $buffer setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
     $buffer setPlacementStatus PLACED
     incr moved [llength $loads]
+    lappend new_nets [$first getNet]
     puts "APB leaf [$net getName]: [llength $loads] loads beyond $reach um behind [$buffer getName]"
   }
-  return $moved
+  return [list $moved $new_nets]
 }
+# The loads of one quarter can still lie far from their centre, so each new buffer's net is
+# split in turn, up to APB_LEAF_LEVELS levels, until every load of every apb tree net lies
+# within the reach of its driver.
+set apb_leaf_levels 4
 set apb_moved 0
+set apb_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [string match *apb_clk_root* [$net getName]]} {
-    incr apb_moved [split_far_loads $net $apb_leaf_reach]
+    lappend apb_nets $net
+  }
+}
+for {set level 0} {$level < $apb_leaf_levels && [llength $apb_nets] > 0} {incr level} {
+  set next_nets {}
+  foreach net $apb_nets {
+    lassign [split_far_loads $net $apb_leaf_reach] moved new_nets
+    incr apb_moved $moved
+    lappend next_nets {*}$new_nets
+  }
+  set apb_nets $next_nets
+}
+if {[llength $apb_nets] > 0} {
+  # The last level's nets were not split again: each must already lie within the reach.
+  foreach net $apb_nets {
+    lassign [split_far_loads $net $apb_leaf_reach] moved new_nets
+    if {$moved > 0} {
+      error "apb leaves: [$net getName] still has loads beyond $apb_leaf_reach um after $apb_leaf_levels levels"
+    }
   }
 }
 estimate_parasitics -placement
 puts "APB leaves: $apb_moved loads moved behind buffers of their own"
+set apb_slew_worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set clock_names [lmap clock [get_property $pin clocks] {get_property $clock full_name}]
+  if {"apb_clk" in $clock_names} {
+    set apb_slew_worst [expr {max($apb_slew_worst, [get_property $pin slew_max])}]
+  }
+}
+puts [format "APB leaves: worst apb clock pin slew %.1f ps on estimated wires" $apb_slew_worst]
 
 # TIMING REPAIR
 repair_timing_helper -setup

@@ -20,3 +20,23 @@ set slew_check_count [sta::max_slew_violation_count]
 report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_1_grt_slew.rpt
 puts [format "SLEW CHECK: %d pins over %.0f ps at global route" $slew_check_count $slew_check_limit]
 set_max_transition 320 [current_design]
+
+# CLOCK SLEW AT GLOBAL ROUTE
+# A report, not a check: the worst slew at the registers' and macros' clock pins on the global
+# router's parasitics, at the worst loaded corner, with the pin, against the 60 ps clock slew
+# limit that the sign-off run judges on extracted wires.
+set clock_slew_worst 0.0
+set clock_slew_pin ""
+set clock_slew_over 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 60.0} {
+    incr clock_slew_over
+  }
+  if {$slew > $clock_slew_worst} {
+    set clock_slew_worst $slew
+    set clock_slew_pin [get_full_name $pin]
+  }
+}
+puts [format "CLOCK SLEW: worst %.1f ps at %s, %d clock pins over 60 ps at global route" \
+  $clock_slew_worst $clock_slew_pin $clock_slew_over]
