@@ -295,10 +295,12 @@ for {set round 0} {$round < $mesh_balance_rounds} {incr round} {
   set index 0
   dict for {net_name pin_names} $early {
     set name "mesh_balance_${round}_$index"
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net_name -load_pins [get_pins $pin_names] \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net_name -load_pins [lmap pin_name $pin_names {get_pins $pin_name}] \
       -buffer_name $name -net_name ${name}_net
-    # The ECO's clock step knows a balance buffer by its name, which insert_buffer does not
-    # give to a buffer that serves a single pin, so the buffer is found from its first load.
+    # Each pin is found alone, because get_pins given the list as one pattern misses names
+    # with escaped brackets (the macros' pins). The ECO's clock step knows a balance buffer
+    # by its name, which insert_buffer does not keep as given, so the buffer is found from its
+    # first load and renamed.
     set first [lindex $pin_names 0]
     set load_net [[[[ord::get_db_block] findInst [file dirname $first]] findITerm [file tail $first]] getNet]
     set buffer [[$load_net getFirstOutput] getInst]
