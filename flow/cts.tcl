@@ -270,16 +270,20 @@ puts "Late groups: $resized leaf buffers and gates sized up"
 # already fits inside it. The balance therefore works from the late end: in run
 # release-1.2-rc1 a balance that only delayed groups more than 12 ps before the median, in
 # two rounds, left 81.3 ps from the earliest to the latest register after routing. Here the
-# late reference is the 99th percentile of the groups' arrivals, and each group earlier than
-# MESH_BALANCE_BAND before it gets one buffer ahead of it, about 15 ps at SS, one buffer for
-# the early loads of each net. The rounds repeat after a new estimate, so that a group far
-# ahead gets a chain, until no group is early or MESH_BALANCE_ROUNDS have run.
-set mesh_balance_band 20.0
+# late reference is the 99th percentile of the groups' arrivals once the late groups are sized
+# up, and each group earlier than MESH_BALANCE_BAND before it gets one buffer ahead of it, one
+# buffer for the early loads of each net. The rounds repeat after a new estimate, so that a
+# group far ahead gets a chain, until no group is early or MESH_BALANCE_ROUNDS have run. The
+# reference is taken once: such a buffer adds 25 to 30 ps at SS, so the groups just under the
+# band overshoot it by up to 10 ps, and a reference taken again each round climbed with them,
+# from 377.4 to 397.4 ps in four rounds on this design's placement.
+set mesh_balance_band 25.0
 set mesh_balance_rounds 6
 set balance_buffers 0
+set reference [percentile [lmap group [group_arrivals {mesh_clk_gated mesh_clk_free}] {lindex $group 2}] 0.99]
+puts [format "Balance reference: %.1f ps, the 99th percentile of the mesh groups" $reference]
 for {set round 0} {$round < $mesh_balance_rounds} {incr round} {
   set groups [group_arrivals {mesh_clk_gated mesh_clk_free}]
-  set reference [percentile [lmap group $groups {lindex $group 2}] 0.99]
   set early [dict create]
   foreach group $groups {
     lassign $group net pin_name arrival
