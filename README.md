@@ -159,10 +159,10 @@ It runs `signoff run signoff/dunnart_cre.toml --only lock,design,bench,mutants,c
 the flow through detailed placement (failing on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), then the floorplan and scan
 check, `signoff run --early` on the placed database, and the shift hold checks (RTL
-assertions and the scan enables of the placed database). On a clean clone of commit 5595eb4
-with an empty HOME, `.ci/run` passed in 1,230 s, with an eight-thread detailed route running
-on the same machine; the bench part took about five minutes and the flow part the rest. That
-is just over the 20 minutes that CI aims at. CI passed on commit 63373f6 in 1,234 s.
+assertions and the scan enables of the placed database). CI passed on commit f0e6e44 in
+1,791 s, and on a clean clone of that commit with an empty HOME and nothing else running
+`.ci/run` passed in 1,754 s (`make bench` alone took 5 min 54 s on that commit). That is
+over the 20 minutes that CI aims at.
 
 Outside CI:
 
