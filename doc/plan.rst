@@ -563,10 +563,11 @@ The tree is built by the flow in these steps, before and after the tree builder
 - The early groups are then brought to the late end, because the window is judged from the
   earliest to the latest register and the ECO's trunk swaps move every register together.
   Each group more than 25 ps before the 99th percentile of the groups' arrivals, taken once
-  after the late groups are sized up, gets a BUFx4 ahead of it, one for the early loads of
-  each net, and the rounds repeat after a new estimate, up to six, so that a group far ahead
-  gets a chain. Such a buffer adds 25 to 30 ps at SS, and a reference taken again each round
-  climbed with the groups that overshot the band. A balance that only delayed
+  after the late groups are sized up, gets a BUFx4 ahead of it, one for each set of at most
+  four early loads of a net, split by place, and the rounds repeat after a new estimate, up
+  to six, so that a group far ahead gets a chain. Such a buffer adds 25 to 30 ps at SS, and a
+  reference taken again each round climbed with the groups that overshot the band. A balance
+  buffer whose groups end more than 10 ps after the reference is then sized up to a BUFx8. A balance that only delayed
   groups more than 12 ps before the median, in two rounds, left 81.3 ps from the earliest to
   the latest register after routing in run release-1.2-rc1.
 - Each mesh root gets a chain of buffers after its mux to bring its mean arrival to 350 ps

@@ -279,6 +279,34 @@ puts "Late groups: $resized leaf buffers and gates sized up"
 # from 377.4 to 397.4 ps in four rounds on this design's placement.
 set mesh_balance_band 25.0
 set mesh_balance_rounds 6
+# A balance buffer drives at most MESH_BALANCE_LOADS groups, split by place, so that its delay
+# stays near that of a leaf. With one buffer for all early loads of a net, the latest group
+# ended at 411.2 ps against the reference of 377.4 ps on this design's placement (its driver
+# was not traced); the latest groups are now listed after the balance.
+set mesh_balance_loads 4
+proc split_by_place {pin_names max_loads} {
+  if {[llength $pin_names] <= $max_loads} {
+    return [list $pin_names]
+  }
+  set block [ord::get_db_block]
+  set placed {}
+  foreach pin_name $pin_names {
+    lassign [[$block findInst [file dirname $pin_name]] getLocation] x y
+    lappend placed [list $pin_name $x $y]
+  }
+  set xs [lmap item $placed {lindex $item 1}]
+  set ys [lmap item $placed {lindex $item 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lmap item [lsort -integer -index $axis $placed] {lindex $item 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+                 [split_by_place [lrange $sorted $half end] $max_loads]]
+}
+proc pin_driver {pin_name} {
+  set iterm [[[ord::get_db_block] findInst [file dirname $pin_name]] findITerm [file tail $pin_name]]
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
 set balance_buffers 0
 set reference [percentile [lmap group [group_arrivals {mesh_clk_gated mesh_clk_free}] {lindex $group 2}] 0.99]
 puts [format "Balance reference: %.1f ps, the 99th percentile of the mesh groups" $reference]
@@ -297,31 +325,56 @@ for {set round 0} {$round < $mesh_balance_rounds} {incr round} {
   }
   set delayed 0
   set index 0
-  dict for {net_name pin_names} $early {
-    set name "mesh_balance_${round}_$index"
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net_name -load_pins [lmap pin_name $pin_names {get_pins $pin_name}] \
-      -buffer_name $name -net_name ${name}_net
-    # Each pin is found alone, because get_pins given the list as one pattern misses names
-    # with escaped brackets (the macros' pins). The ECO's clock step knows a balance buffer
-    # by its name, which insert_buffer does not keep as given, so the buffer is found from its
-    # first load and renamed.
-    set first [lindex $pin_names 0]
-    set load_net [[[[ord::get_db_block] findInst [file dirname $first]] findITerm [file tail $first]] getNet]
-    set buffer [[$load_net getFirstOutput] getInst]
-    if {[[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_SL" || [$load_net getName] eq $net_name} {
-      error "balance: no buffer ahead of $first after insert_buffer"
+  dict for {net_name net_pins} $early {
+    foreach pin_names [split_by_place $net_pins $mesh_balance_loads] {
+      set name "mesh_balance_${round}_$index"
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $net_name \
+        -load_pins [lmap pin_name $pin_names {get_pins $pin_name}] -buffer_name $name -net_name ${name}_net
+      # Each pin is found alone, because get_pins given the list as one pattern misses names
+      # with escaped brackets (the macros' pins). The ECO's clock step knows a balance buffer
+      # by its name, which insert_buffer does not keep as given, so the buffer is found from
+      # its first load and renamed.
+      set buffer [pin_driver [lindex $pin_names 0]]
+      if {[[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_SL" || [[[$buffer findITerm A] getNet] getName] ne $net_name} {
+        error "balance: no buffer ahead of [lindex $pin_names 0] after insert_buffer"
+      }
+      if {[$buffer getName] ne $name} {
+        $buffer rename $name
+      }
+      incr delayed [llength $pin_names]
+      incr index
     }
-    if {[$buffer getName] ne $name} {
-      $buffer rename $name
-    }
-    incr delayed [llength $pin_names]
-    incr index
   }
   incr balance_buffers $index
   estimate_parasitics -placement
   puts "Balance round $round: [llength $groups] mesh groups, reference [format %.1f $reference] ps, $delayed delayed behind $index buffers"
 }
 report_groups "Mesh groups after $balance_buffers balance buffers" [group_arrivals {mesh_clk_gated mesh_clk_free}]
+
+# OVERSHOOT
+# A balance buffer whose groups now lie more than 10 ps after the reference has overshot it,
+# and is sized up to a BUFx8, once. The latest groups are then listed with their drivers.
+set upsized 0
+foreach group [group_arrivals {mesh_clk_gated mesh_clk_free}] {
+  lassign $group net pin_name arrival
+  if {$arrival <= $reference + 10.0} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match mesh_balance_* [$driver getName]] && [[$driver getMaster] getName] eq "BUFx4_ASAP7_75t_SL"} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+    incr upsized
+  }
+}
+estimate_parasitics -placement
+set groups [group_arrivals {mesh_clk_gated mesh_clk_free}]
+report_groups "Mesh groups after $upsized overshooting balance buffers sized up" $groups
+foreach group [lrange [lsort -real -decreasing -index 2 $groups] 0 9] {
+  lassign $group net pin_name arrival
+  set driver [[$net getFirstOutput] getInst]
+  puts [format "  late group %.1f ps: %s on %s, driven by %s (%s), %d loads" $arrival $pin_name [$net getName] \
+    [$driver getName] [[$driver getMaster] getName] [llength [$net getITerms]]]
+}
 
 set buffer_delay 24.0
 set trace_target [expr {max([mean_arrival trace_clk_gated], [mean_arrival trace_clk_free])}]
