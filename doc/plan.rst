@@ -567,9 +567,9 @@ The tree is built by the flow in these steps, before and after the tree builder
   four early loads of a net, split by place, and the rounds repeat after a new estimate, up
   to six, so that a group far ahead gets a chain. Such a buffer adds 25 to 30 ps at SS, and a
   reference taken again each round climbed with the groups that overshot the band. A balance
-  buffer whose groups end more than 10 ps after the reference is then sized up to a BUFx8. A balance that only delayed
-  groups more than 12 ps before the median, in two rounds, left 81.3 ps from the earliest to
-  the latest register after routing in run release-1.2-rc1.
+  buffer whose groups end more than 10 ps after the reference is then sized up to a BUFx8. A
+  balance that only delayed groups more than 12 ps before the median, in two rounds, left
+  81.3 ps from the earliest to the latest register after routing in run release-1.2-rc1.
 - Each mesh root gets a chain of buffers after its mux to bring its mean arrival to 350 ps
   if it comes in early, and the earlier trace root is delayed to the later one. The tree's
   own mean must therefore stay below 350 ps, and in run pass-5a it was 349.3 ps at the tree.
