@@ -181,9 +181,21 @@ global placer's density overflow until global routing gives its own.
      - 0 (router and signoff's drc)
      - 22,011 (final, 16,456 cells and 5,555 macros)
      - `release_1_2_rc1.rst`_
+   * - release-1.2-dev3
+     - global route of make signoff --record on a clean clone of 42f0a9b (RTL of 0489c05; mesh
+       balance from the late end, apb leaves split to every level, fourteen threads); detailed
+       route not ended when this row was written
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - n/a
+     - not read
+     - `release_1_2_dev3.rst`_
 
 
 .. _release_1_2_rc1.rst: release_1_2_rc1.rst
+.. _release_1_2_dev3.rst: release_1_2_dev3.rst
 .. _release_1_2_dev.rst: release_1_2_dev.rst
 .. _release_1_2_dev2.rst: release_1_2_dev2.rst
 .. _eco_1_2_dev.rst: eco_1_2_dev.rst

@@ -51,13 +51,19 @@ insertion window (303.8 to 385.6 ps at SS against 310 to 390 ps), because its cl
 out with 69.9 ps of skew and the ECO's trunk swaps move every mesh register together; five
 apb register clock pins exceeded the 60 ps clock slew limit (127.6 ps); and the record no
 longer held its setup slack (+49.9 ps). Every other sign-off check passed at the release bars,
-with setup +49.87 ps and hold +5.14 ps. The development
+with setup +49.87 ps and hold +5.14 ps. The clock tree step now brings the early mesh groups
+to the late end of the tree in rounds, so that the spread fits the window, and splits every
+apb tree net until no load lies more than 20 um from its driver (doc/plan.rst, Clock tree;
+commit 42f0a9b). Development run release-1.2-dev3 (runs/release_1_2_dev3.rst), `make signoff
+SIGNOFF_ARGS=--record` from a clean clone, lays out that flow; its figures are not yet in
+this README, and a release run must follow it. The development
 run release-1.2-dev2 (runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, met every
 target in the table below and renewed the record in `runs/signoff.csv`; a `signoff run` on
 its database gave `SIGNOFF PASS` without the release bars. The controllers' simulation with
 routed delays (`make occ-sdf`) overran its time-out on the flat netlist; since commit 0e26b13
 it reads the netlist in groups of cells, and it passed at SS and FF on the databases of
-release-1.2-dev2 and release-1.2-rc1 (doc/controller_simulation.rst). An earlier attempt at release 1.2 as a
+release-1.2-dev2 and release-1.2-rc1 (doc/controller_simulation.rst), beside rc1's sign-off
+run, where `make signoff` now starts it. An earlier attempt at release 1.2 as a
 functional ECO on release 1.1's final database did not converge in detailed route
 (runs/eco_1_2_dev.rst). Its patches, scripts and sign-off configuration are kept in
 eco/release_1_2, outside the build and CI, and run at commit 445b61e.
@@ -175,7 +181,7 @@ Outside CI:
 | `make reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make scan-shift`, `scan-shift-broken` | shift through all 16 chains of the final netlist, and the same on a broken chain, which must fail |
 | `make occ-netlist`, `occ-netlist-broken` | capture pulses of both clock controllers on the final netlist |
-| `make occ-sdf`, `occ-sdf-broken` | the same with routed delays from an SDF at `GATESIM_CORNER` (SS or FF), on a copy of the netlist in groups of 256 cells, 68 to 78 minutes a corner beside a layout run (doc/controller_simulation.rst); `make signoff` runs both corners side by side after the sign-off run |
+| `make occ-sdf`, `occ-sdf-broken` | the same with routed delays from an SDF at `GATESIM_CORNER` (SS or FF), on a copy of the netlist in groups of 256 cells, 68 to 78 minutes a corner beside a layout run and 46 to 51 beside a sign-off run (doc/controller_simulation.rst); `make signoff` runs both corners side by side, beside the sign-off run |
 | `make clock-tree` | insertion delay and skew per domain at SS and FF from the routed database, from the clock pin without derates (the derated figures beside) |
 | `make idle-power`, `idle-power-bad` | idle against full-load standard-cell power at TT |
 | `make vt-share`, `gating-share` | SLVT share of cells and share of flip-flops behind a clock gate |
@@ -183,6 +189,7 @@ Outside CI:
 
 `make signoff SIGNOFF_ARGS=--release` ran as one command from a clean clone in run release-1.1
 (runs/release_1_1.rst): 3 h 44 min to GDS on eight threads, 4 h 46 min in all with the
-sign-off run, the views and the own checks. The flow now runs on twelve threads, pinned in the
-Makefile, and `make signoff SIGNOFF_ARGS=--record` took 3 h 39 min to GDS and 4 h 49 min in
-all in run release-1.2-dev2 (runs/release_1_2_dev2.rst).
+sign-off run, the views and the own checks. On twelve threads, `make signoff
+SIGNOFF_ARGS=--record` took 3 h 39 min to GDS and 4 h 49 min in all in run release-1.2-dev2
+(runs/release_1_2_dev2.rst), and the release run release-1.2-rc1 4 h 41 min to GDS. The flow
+now runs on fourteen threads, pinned in the Makefile.
