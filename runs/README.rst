@@ -182,15 +182,15 @@ global placer's density overflow until global routing gives its own.
      - 22,011 (final, 16,456 cells and 5,555 macros)
      - `release_1_2_rc1.rst`_
    * - release-1.2-dev3
-     - global route of make signoff --record on a clean clone of 42f0a9b (RTL of 0489c05; mesh
-       balance from the late end, apb leaves split to every level, fourteen threads); detailed
-       route not ended when this row was written
-     - not read
-     - not read
-     - not read
-     - 0 (global route)
-     - n/a
-     - not read
+     - GDS from make signoff --record on a clean clone of 42f0a9b (RTL of 0489c05; mesh
+       balance from the late end, apb leaves split to every level, fourteen threads);
+       SIGNOFF PASS without the release bars, record renewed
+     - +10.7 (signoff, func and capture at SS)
+     - 0
+     - +2.94 (FF)
+     - 0
+     - 0 (router and signoff's drc)
+     - 22,226 (final, 16,671 cells and 5,555 macros)
      - `release_1_2_dev3.rst`_
 
 

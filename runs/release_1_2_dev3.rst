@@ -20,6 +20,20 @@ the RTL of commit 0489c05, as release-1.2-rc1 did, with these changes to the flo
 - ``make signoff`` starts the grouped ``make occ-sdf`` at SS and FF beside the sign-off run
 - fourteen threads in place of twelve (``Makefile``)
 
+.. image:: release_1_2_dev3_routing.png
+   :width: 300
+
+.. image:: release_1_2_dev3_clocks.png
+   :width: 300
+
+The pictures are the flow's ``final_routing`` and ``final_clocks`` views of the 6_report
+stage, at half size. The third is the clock tree step's ``cts_mesh_clk`` view of the mesh
+tree (latency against the tree's order, the flow's default corner, estimated wires), at half
+size; one branch near the middle still ends about 30 ps after its neighbours:
+
+.. image:: release_1_2_dev3_cts_mesh.png
+   :width: 300
+
 Clock tree
 ----------
 
@@ -87,11 +101,86 @@ BUFx8 of the one overshooting buffer, which drives both clock pins of
 pins, because the balance counts a macro clock pin as a group (read from the global route
 database).
 
+Detailed route
+--------------
+
+Detailed route took 108 minutes (peak 40.1 GB) and ended with 0 violations in the seventh
+iteration. The router's counts by iteration were 34,767, 4,702, 3,137, 94, 7, 7 and 0, against
+34,038, 4,527, 2,813, 46, 12, 12 and 0 in release-1.2-rc1.
+
+ECO
+---
+
+The ECO took about 25 minutes. Its clock step brought the mesh tree into the window with two
+trunk swaps of the pin buffer and three rounds of slower flavours on the early registers' own
+clock drivers (157, 8 and 1)::
+
+   ECO clock before: mesh 291.5 to 365.7 ps, skew 56.6 ps, window 313.0 to 387.0 ps
+   ECO clock: depth 1 swapped (mesh_clk_input13043 BUFx12f_ASAP7_75t_L): mesh 297.6 to 372.1 ps, skew 56.6 ps
+   ECO clock: depth 1 swapped (mesh_clk_input13043 BUFx12f_ASAP7_75t_R): mesh 308.5 to 383.3 ps, skew 56.6 ps
+   ECO clock: 157 early drivers swapped: mesh 311.8 to 383.3 ps, skew 52.9 ps
+   ECO clock: 8 early drivers swapped: mesh 312.9 to 383.3 ps, skew 52.3 ps
+   ECO clock: 1 early drivers swapped: mesh 313.0 to 383.3 ps, skew 52.3 ps
+   ECO clock after: mesh 313.0 to 383.3 ps, skew 52.3 ps
+
+After routing, the mesh registers thus spread over 74.2 ps, against 39.8 ps between the
+groups' means on the clock tree step's estimate and 63.8 ps from register to register in
+``make clock-tree`` with placement-estimated wires; the earliest routed register sat behind a
+unit gate, the latest behind a sized-up ICGx5 on leaf 566, as in release-1.2-rc1.
+
+The setup step found four endpoints under 3 ps in func at SS (worst -16.15 ps) and mended them
+with one swap. The hold sessions at FF made 8 swaps in func and 4 in capture; three capture
+endpoints, u_regs.hold_wdata_q[14], [13] and [11], stayed under the ECO's 5 ps margin at 2.94,
+3.68 and 3.91 ps. The setup check after them read::
+
+   ECO func: setup worst 10.72 ps
+   ECO shift: setup worst 51.33 ps
+   ECO capture: setup worst 10.72 ps
+
+Sign-off
+--------
+
+GDS was written at 08:37, 5 h 48 min after the first start and 4 h 49 min after the last.
+``signoff run --record`` took about 45 minutes beside the views, the own checks and both
+``make occ-sdf`` corners, and ended::
+
+   SIGNOFF PASS dunnart_cre: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` reads N/A here because the clone has no locked limits beside it; the record was
+written, not compared, and ``runs/signoff.csv`` of this round is that file::
+
+   figures: bench_replay_cycles_per_request=1.987 bench_workload_start_ns=488.9 bench_workload_end_ns=1480.1 synth_cells=80190 die_area_um2=36385 core_area_um2=34820 cell_area_um2=16671 wire_length_um=8.5275e+05 power_mw=82.9 period_ns=1.25 setup_slack_ns=0.010721 hold_slack_ns=0.002938 timed_endpoints=1.9067e+05 exceptions=42 excepted_endpoints=58342 max_delays_ns=13.679 multicycles=11
+
+==================================  =================================  ===================
+Figure                              release-1.2-dev3                   release-1.2-rc1
+==================================  =================================  ===================
+setup worst, all modes and corners  +10.72 ps (func, capture, SS)      +49.87 ps
+setup worst, shift                  +51.33 ps (SS)                     +49.87 ps
+hold worst, all modes and corners   +2.94 ps (capture, FF)             +5.14 ps
+clock slew (signoff clocks)         pass, figure clock_slew_ps 25.73   127.6 ps, 5 pins over
+mesh insertion at SS, clock pin     313.0 to 383.3 ps, skew 52.3       303.8 to 385.6, 66.9
+trace insertion at SS, clock pin    128.2 to 164.2 ps, skew 27.7       128.3 to 164.0, 27.4
+static IR drop from the M9 pins     1.65% (11.5 mV) at 82.9 mW         1.64% at 78.8 mW
+synthesized cells                   80,190                             80,190
+cell area                           16,671 um2                         16,456 um2
+wire length                         852,748 um                         849,099 um
+router violations                   0                                  0
+==================================  =================================  ===================
+
+Own checks and views, as printed by ``make signoff`` by 09:23:
+
+- ``make views``: the SDC of each mode reads alone, and the models pass their check at SS,
+  FF and TT
+- ``make clock-tree`` passes at SS on the routed database: mesh 313.0 to 383.3 ps (skew
+  52.3 ps), trace 128.2 to 164.2 ps (27.7 ps); apb, not judged, 177.0 to 260.5 ps
+- ``make reset-x`` passes (53,549 checks); ``make vt-share``: 13.57% SLVT;
+  ``make gating-share``: 98.50% (19,288 of 19,582)
+- ``make scan-shift`` passes (16 chains, 1,436 shift cycles), and the cut copy fails on chain
+  5 alone; ``make occ-netlist``: 12 captures pass
+
 Not yet run
 -----------
 
-At the time of this record the run was in detailed routing (its third iteration, 4,111
-violations after the second, against 4,527 in release-1.2-rc1). Detailed route, the ECO, GDS,
-the sign-off run with ``--record``, the views and the own checks, ``make clock-tree`` on the
-routed database among them, had not ended, so no routed clock, slew or timing figure of this
-run is stated here.
+When this record was written, ``make occ-netlist-broken``, ``make idle-power``,
+``idle-power-bad`` and both ``make occ-sdf`` corners had not ended, so ``make signoff`` had not
+ended either, and none of their figures is stated here.

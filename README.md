@@ -55,8 +55,12 @@ with setup +49.87 ps and hold +5.14 ps. The clock tree step now brings the early
 to the late end of the tree in rounds, so that the spread fits the window, and splits every
 apb tree net until no load lies more than 20 um from its driver (doc/plan.rst, Clock tree;
 commit 42f0a9b). Development run release-1.2-dev3 (runs/release_1_2_dev3.rst), `make signoff
-SIGNOFF_ARGS=--record` from a clean clone, lays out that flow; its figures are not yet in
-this README, and a release run must follow it. The development
+SIGNOFF_ARGS=--record` from a clean clone on that flow, gave `SIGNOFF PASS` without the
+release bars and renewed the record in `runs/signoff.csv`: mesh 313.0 to 383.3 ps at SS after
+the ECO (skew 52.3 ps, `make clock-tree` passes), no clock pin over the slew limit, setup
++10.72 ps and hold +2.94 ps. Its controllers' simulation with routed delays, idle power and
+the broken-copy check of the controllers had not ended when this was written. Release 1.2
+needs the release run from a clean clone of the commit that holds this record. The development
 run release-1.2-dev2 (runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, met every
 target in the table below and renewed the record in `runs/signoff.csv`; a `signoff run` on
 its database gave `SIGNOFF PASS` without the release bars. The controllers' simulation with
