@@ -140,8 +140,9 @@ endpoints, u_regs.hold_wdata_q[14], [13] and [11], stayed under the ECO's 5 ps m
 Sign-off
 --------
 
-GDS was written at 08:37, 5 h 48 min after the first start and 4 h 49 min after the last.
-``signoff run --record`` took about 45 minutes beside the views, the own checks and both
+GDS was written at 08:29, 6 h 15 min after the first start and 4 h 41 min after the last
+(clock tree 30 min, global route 112, detailed route 108, ECO 18, finish and GDS 10).
+``signoff run --record`` took about 53 minutes beside the views, the own checks and both
 ``make occ-sdf`` corners, and ended::
 
    SIGNOFF PASS dunnart_cre: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -181,6 +182,8 @@ Own checks and views, as printed by ``make signoff`` by 09:23:
 Not yet run
 -----------
 
-When this record was written, ``make occ-netlist-broken``, ``make idle-power``,
-``idle-power-bad`` and both ``make occ-sdf`` corners had not ended, so ``make signoff`` had not
-ended either, and none of their figures is stated here.
+``make occ-netlist-broken`` then passed (the copy with the mesh gated root held open fails),
+and ``make idle-power`` printed ``IDLE PASS``; its figures were not read for this record. When
+it was written, ``make idle-power-bad`` and both ``make occ-sdf`` corners, whose simulations had
+run for an hour, had not ended, so ``make signoff`` had not ended either, and no figure of
+theirs is stated here.
