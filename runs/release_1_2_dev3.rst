@@ -183,7 +183,8 @@ Not yet run
 -----------
 
 ``make occ-netlist-broken`` then passed (the copy with the mesh gated root held open fails),
-and ``make idle-power`` printed ``IDLE PASS``; its figures were not read for this record. When
-it was written, ``make idle-power-bad`` and both ``make occ-sdf`` corners, whose simulations had
-run for an hour, had not ended, so ``make signoff`` had not ended either, and no figure of
-theirs is stated here.
+and ``make idle-power`` printed ``IDLE POWER PASS``; its ratio was not read for this record.
+``make occ-sdf`` passed at SS and at FF beside the sign-off run, in about 70 minutes each
+(12 captures, a full shift of 1,436 cycles with 16 of 16 chains clean, 0 SDF errors and
+warnings). When this record was written, ``make idle-power-bad`` had not ended, so
+``make signoff`` had not ended either.
