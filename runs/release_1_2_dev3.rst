@@ -186,5 +186,5 @@ Not yet run
 and ``make idle-power`` printed ``IDLE POWER PASS``; its ratio was not read for this record.
 ``make occ-sdf`` passed at SS and at FF beside the sign-off run, in about 70 minutes each
 (12 captures, a full shift of 1,436 cycles with 16 of 16 chains clean, 0 SDF errors and
-warnings). When this record was written, ``make idle-power-bad`` had not ended, so
-``make signoff`` had not ended either.
+warnings). ``make idle-power-bad`` then passed, and ``make signoff`` exited 0 at 09:47, 7 h 33
+min after the first start.

@@ -58,8 +58,8 @@ commit 42f0a9b). Development run release-1.2-dev3 (runs/release_1_2_dev3.rst), `
 SIGNOFF_ARGS=--record` from a clean clone on that flow, gave `SIGNOFF PASS` without the
 release bars and renewed the record in `runs/signoff.csv`: mesh 313.0 to 383.3 ps at SS after
 the ECO (skew 52.3 ps, `make clock-tree` passes), no clock pin over the slew limit, setup
-+10.72 ps and hold +2.94 ps; `make occ-sdf` passed at SS and FF beside the sign-off run. The
-idle-power check's broken copy had not ended when this was written. Release 1.2
++10.72 ps and hold +2.94 ps; `make occ-sdf` passed at SS and FF beside the sign-off run. `make
+signoff` exited 0. Release 1.2
 needs the release run from a clean clone of the commit that holds this record. The development
 run release-1.2-dev2 (runs/release_1_2_dev2.rst), on the RTL of commit 4dd6cf3, met every
 target in the table below and renewed the record in `runs/signoff.csv`; a `signoff run` on
